@@ -1,0 +1,330 @@
+==========================================================
+Redwing-AME dispatch engine: specification
+==========================================================
+
+1. Design
+=========
+
+The active-message dispatch engine ``ame`` takes messages from the NIC's
+receive pipeline, reads each handler's descriptor, and either runs the handler
+inline against the NIC's atomic cache or hands it to the host. It is one flat
+block on ASAP7, clocked at 850 MHz (1.176 ns) and signed off under a ten-year
+long-life grade. It holds ten SRAM macros and about 48,000 cell instances. The
+ports, formats, registers and the outcome of every collision seen at the ports
+are given in *Redwing-AME dispatch engine: interface*.
+
+Inline handlers are puts, which write the staged argument words one 64-bit word
+per request, and atomics, which read one word, modify it in the atomic unit and
+write it back. Host handlers leave as one 128-bit notification each, and the
+host reads their arguments through its own read port. Puts and atomics that ask
+for a reply return a 256-bit reply header on the reply stream.
+
+Dispatch is in order. The scoreboard holds the word address of every
+read-modify-write (RMW) in flight. A handler that touches such a word waits at
+the scoreboard, with everything behind it, until that RMW retires. An RMW
+retires when its write-back is queued at the request port ahead of any later
+request, or when a failed compare-and-swap needs no write.
+
+The scoreboard depth ``SB_DEPTH`` is the one sizing parameter. It is 32, the
+planned value, and 24 to 32 is the accepted range.
+
+2. Clocks, resets and modes
+===========================
+
+The block has two clocks and two modes, listed below.
+
+===========  ==============  ==============  ====================================
+Clock        ``func``        ``shift``       Domain
+===========  ==============  ==============  ====================================
+``clk``      1.176 ns        10 ns           everything but the register port
+``reg_clk``  10 ns           10 ns           register port, asynchronous to clk
+===========  ==============  ==============  ====================================
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` holds
+both at 1 and runs both clocks at 100 MHz. Scan is full: 16 chains on ``clk``
+and one on ``reg_clk``, balanced by length, stitched by placement, never mixing
+clocks and never ending on a synchronizer's first stage.
+
+Each clock has its own active-low reset port. The port enters a two-stage
+synchronizer, and every other register resets synchronously from the
+synchronizer's output, because ASAP7 scan flip-flops have no asynchronous reset.
+Registers that hold only data have no reset. Every valid, ready and acknowledge
+that leaves the block is forced low from the synchronized reset, so no handshake
+completes while the logic behind a port is in reset. What each reset alone does
+is stated in the interface document, section 6.
+
+The only signals that cross between ``clk`` and ``reg_clk`` are the register
+port's request and acknowledge levels, each through a two-flop synchronizer.
+The address, write data and read data are held stable by the four-phase
+handshake while they are sampled in the other domain.
+
+Clock gates are the kit's integrated clock gate behind one wrapper, with the test
+enable on ``scan_en``, on every register group that has an enable. The SRAM
+clock pins take the ungated clock and access is controlled by ``ce_in``.
+
+3. Pipeline
+===========
+
+Each message passes the stages below. The cycle is the header's, counted from
+the receive input register.
+
+=======  =====  ==============================================================
+Stage    Cycle  Work
+=======  =====  ==============================================================
+RX       0      header in the input register, table read launched with the
+                handler index, argument slot taken from the free list
+DS       1      descriptor into the DS register, argument beat registered and
+                written to the slot's banks, atomic operands captured
+AG       2      word address = base + offset, window check, handler kind
+                decoded, put word sequencer and its bank read
+SB       3      scoreboard compare, allocate or hold
+RQ       4      read request, put word or notification in the port output
+                register
+=======  =====  ==============================================================
+
+An atomic's read request is in the output register four cycles after its header
+is in the input register, two cycles inside the limit of six. A put or host
+handler leaves DS only when its last argument beat is being written, and an
+atomic only once its operands are captured, so a slow receive stream can never
+let the host or a put read stale arguments.
+
+No stage uses a macro output after the cycle of its read. Every read lands in a
+register first, because a fake RAM's output is undefined in a cycle without
+``ce_in`` and a held stage would otherwise see another access's data.
+
+The completion side runs from the response port. The response handshake stores
+the data in the entry named by the tag. In the next cycle the entry's operands
+and reply context are read, the atomic unit runs, the write-back is loaded into
+a one-entry write-back buffer and the reply header is pushed to the reply
+generator.
+
+4. Scoreboard
+=============
+
+4.1 Entry and loop
+------------------
+
+Each entry holds a valid bit, the word address (49 bits), the operation, the
+operands (128 bits), the reply context, the returned data (64 bits) and a small
+state. The compare against every entry, the match reduction, the allocate-or-hold
+decision and the load of the output register close in one cycle, so handlers to
+one word follow each other without a bubble.
+
+4.2 Allocation
+--------------
+
+A registered index ``cand`` names the entry that an RMW at SB takes in this
+cycle. In the same cycle the logic finds ``alt``, the lowest entry that is free
+or is being released at the end of the cycle and is not ``cand``. When SB
+allocates, ``cand`` takes ``alt``; otherwise it keeps its value. Both choices
+are free in the next cycle, so two RMWs in consecutive cycles never share an
+entry, and the decision only selects between two registered values. The word
+address is written into ``cand`` at every edge where SB holds an RMW, and the
+valid bit only when it allocates, so the address and valid bit always go to the
+same entry. The rest of the payload follows one cycle later from a staging
+register.
+
+4.3 Match
+---------
+
+A put word or RMW at SB waits while its word is held by a valid entry, by the
+entry released at the last edge (whose write-back enters the write-back buffer
+only at the end of the current cycle), or by the write-back buffer before its
+write reaches the output register. The middle term closes the gap in which a
+released atomic's write-back is neither in an entry nor in the buffer; without it
+a second fetch-add to the word reads the old value and one update is lost.
+
+4.4 Release, write-back buffer and request port
+-----------------------------------------------
+
+An entry is released at the end of its response's handshake cycle when the
+write-back buffer can take its write-back in the next cycle, and otherwise when
+it can. A released entry counts as free for ``alt`` in the cycle of its release.
+The write-back buffer yields the request port to a read of another word, so the
+read that reuses a just-released entry is never pushed back by that entry's own
+write-back. It goes ahead of a put word.
+
+4.5 Reply credits
+-----------------
+
+Every handler that asks for a reply takes a reply credit at SB and waits there
+when none is left, so a completion never waits for the reply generator. The
+generator holds 67 replies (64 queue words, two prefetch places and the output
+register), and a credit returns when a reply leaves the output register.
+
+4.6 Round trip and rates
+------------------------
+
+The atomic rate is the depth divided by the cycles an entry is held. An entry
+allocated at one edge is released at the end of its response's handshake and can
+be allocated again in the next cycle, so the round trip as the scoreboard sees
+it, from an allocating edge to the next allocating edge, is the cache latency
+plus two cycles. The customer's figures take the 64-cycle round trip as this
+occupancy: 32 entries give one atomic every 64 / 32 = 2 cycles, and 24 entries
+one every 64 / 24 = 2.67 cycles, at a cache latency of 62 cycles. At a true
+64-cycle cache latency the occupancy is 66 cycles and 32 entries give one atomic
+every 2.06 cycles. The testbench measures both, and the README reports both.
+
+At one atomic every two cycles the request port carries one read and one
+write-back every two cycles, and the receive stream is fully used by two-beat
+messages, so no stage may add a bubble.
+
+The rates and the latency are measured by the testbench's workload run and are
+listed below.
+
+==============================================  ===========  =====================================
+Figure                                          Target       Bench figure
+==============================================  ===========  =====================================
+Two-beat host handlers                          2 cycles     ``host_cycles_per_message``
+Atomics, cache latency 62, 32 entries           2 cycles     ``atomic_cycles_per_op``
+Atomics, cache latency 64, 32 entries           reported     ``atomic_cycles_per_op_latency64``
+Atomics, cache latency 62, 24 entries           2.7 cycles   ``atomic_cycles_per_op`` at that depth
+Dispatch latency, no contention                 6 cycles     ``dispatch_cycles``
+==============================================  ===========  =====================================
+
+5. Memories
+===========
+
+All memories are single-port ASAP7 fake RAMs with their pins on one edge (M4),
+each behind a wrapper. They are listed below.
+
+====================  ===================  =====  ================  ==============================
+Use                   Macro                Count  Size (um)         Access
+====================  ===================  =====  ================  ==============================
+Descriptor table      ``fakeram_256x128``  1      16.72 x 84.0      one read at RX; a register
+                                                                    commit takes an idle cycle or
+                                                                    stalls RX for one
+Argument banks        ``fakeram_256x64``   8      16.72 x 42.0      word w of slot s in bank
+                                                                    (w + 4 (s mod 2)) mod 8
+Reply queue           ``fakeram7_64x256``  1      33.25 x 46.8      one write or one read a cycle
+====================  ===================  =====  ================  ==============================
+
+Each 32-byte beat writes four banks in one cycle, and the two halves of a slot,
+and of consecutive even and odd slots, sit in different banks. Bank ports are
+given to receive writes first, then put reads, then host reads.
+
+The reply queue takes a new reply straight into its two-entry prefetch only when
+the macro is empty and no macro read is in flight. Otherwise the reply is
+written to the macro, and the macro is read in every cycle in which it is not
+written. Replies therefore leave in the order of arrival at the queue, and no
+stored reply waits behind newer ones.
+
+The descriptor table has no write mask, so the register port stages a whole
+128-bit descriptor and commits it with one table write. A message sees either
+the old or the new descriptor.
+
+The kit's models OR each write into the old contents and drive X without
+``ce_in``, and ``fakeram7_64x256`` ships without a model, so the project has its
+own models with a replacing write for all three (model/sram). The timing views
+of all three macros are typical only, so every figure that depends on them is an
+estimate, and the grade adds a 10% derate on the macros.
+
+6. Floorplan
+============
+
+The outline is a 3:2 rectangle, long side horizontal, sized for 52% utilization
+of cells and macros at the floorplan. The macros take 8,578 um2. With the plan's
+estimate of 7,000 um2 of cells the core is about 212 x 141 um; the flow sets it
+from the synthesized netlist's area.
+
+The argument banks stand in a row along the south edge as four back-to-back
+pairs, mirrored so that each pair's pins face a shared channel of at least
+14 um that holds their write lanes, enables and read capture. The descriptor
+table stands at the west edge above the row, pins facing east, beside the
+receive input register, because the handler index must reach it in the
+header's cycle. The reply queue stands at the east edge, pins facing west,
+beside the reply output register. The receive stage and dispatch occupy the
+west of the core, the scoreboard and atomic unit the north centre under the
+atomic-cache pins, the host ports the north-west, the reply generator the east,
+and the register-port domain the south-east.
+
+The pins follow the neighbours: receive stream west, reply stream east,
+atomic-cache and host ports north, register port, scan, clocks and resets
+south. Macro pins keep a halo for about five hold buffers for each input. The
+tap inserter leaves no taps in rows shorter than 14 um beside macros, so a
+script places the channel taps, and the floorplan check measures tap distance
+there. The south-edge pins and the 256-bit buses cross the macros on M5 to M7,
+because the macros block only M1 to M4.
+
+7. Layers, clock tree and power
+===============================
+
+Signals use M1 to M7. M8 and M9 carry only power. One M7 track in three,
+starting from the first track at x = 0.016 um from the die origin and repeating
+every 0.192 um, is left to the chip's transmit-to-receive buses. A routing
+blockage the width of one wire (0.032 um), centred on each of those tracks,
+covers the whole die height from the floorplan on, so the router, the grid and
+the clock tree keep off them, while the two tracks between stay usable at
+minimum spacing. A project script checks the GDS for any block shape on a
+reserved track, and for any M7 shape wider than the minimum within the wide-wire
+spacing of one.
+
+The clock root sits at the die centre. Clock nets above the last buffer level
+are routed on M5 to M7 only, with a non-default rule that adds spacing on M5 and
+M6 but not on M7, where the free tracks sit at minimum spacing from the chip's
+wires. A project report lists clock wire length by layer. Leaf nets may use any
+layer. Clock slew is at most 50 ps and data slew at most 100 ps.
+
+The grid has M1 and M2 rails, M5 and M6 straps, minimum-width M7 straps on free
+tracks only, and M8 and M9 straps, with the block's supply pins on M9. The
+macros' M4 supply pins are strapped on M5. Static drop is at most 3% on each
+rail with each SRAM taken at 3 mW. The sign-off power already holds each
+macro's Liberty power, 2.42 mW at 850 MHz with the clock running (1.345 pJ an
+edge and 129 uW of leakage), so 0.6 mW is added to each macro.
+
+8. Grade and constraints
+========================
+
+The grade script (constraints/grade.tcl) reads the installed kit and only
+tightens it. It is handed to the chip team with the block, so that the chip
+applies the same derates. The derates are listed below.
+
+=====================  =======  =======  ==========================================
+Object                 Late     Early    Origin
+=====================  =======  =======  ==========================================
+Data cells             1.11     0.95     5% OCV and 6% aging
+Clock cells            1.15     0.95     5% OCV, 6% aging, 4% hold on capture
+Clock nets             1.09     0.95     5% OCV and 4% hold on capture
+Data nets              1.05     0.95     5% OCV
+Fake RAM macros        +10%     -10%     typical-only timing views
+=====================  =======  =======  ==========================================
+
+One set serves both corners and both checks, because the timer cannot tell setup
+from hold in one session, so setup pays the 4% on the launch clock's own branch
+too. The script also sets the transitions (100 ps data, 50 ps clock) and the
+uncertainties (35 ps setup, 8 ps hold). Setup is judged at SS (0.63 V, 100 C),
+hold at SS and FF.
+
+Constraints are one SDC for each mode, grouped by clock and interface. Port
+budgets are external delays counted from the mean clock arrival at the port
+registers: 470 ps on the receive and reply streams, 530 ps on the atomic-cache
+port, 590 ps on the host ports, 5 ns on the register port and 2 ns on every
+port in shift mode. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load
+4 fF. The flow leaves ``scan_en`` free, so shift paths get hold repair.
+
+SLVT is used only where a path needs it and is held to 25% of cells, for the
+NIC's leakage budget. LVT is the base.
+
+9. Sizes and margins
+====================
+
+The internal budget of a port path is the period less the external delay and
+the setup uncertainty. At 1.176 ns and 35 ps this leaves 671 ps on the receive
+and reply streams, 611 ps on the atomic-cache port and 551 ps on the host ports,
+before the 1.11 cell derate. The register port's 5 ns leaves 4.965 ns of its
+10 ns period.
+
+The core is sized as (macro area + cell area) / 0.52 at an aspect of 3:2.
+
+The static-drop limit of 3% is 18.9 mV at SS (0.63 V) and 21 mV at TT (0.7 V),
+the corner at which the sign-off computes power.
+
+10. Verification
+================
+
+The testbench (tb/) is self-checking against a reference model (model/) written
+from the interface document. Its runs, and what each covers, are listed in the
+design review table (*Redwing-AME dispatch engine: design review*). Two Murphi
+models (model/) check the message protocol with the atomic cache and the
+scoreboard pipeline, cycle by cycle, before the scoreboard RTL; they are
+described in *Redwing-AME dispatch engine: protocol models*.
