@@ -1,0 +1,5 @@
+# =============================================================================
+# Makefile : protocol model checks, standalone
+# =============================================================================
+
+include model.mk
