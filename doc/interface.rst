@@ -302,15 +302,21 @@ Sustained rates, with no back-pressure:
 4.2 Scoreboard and same-word order
 ----------------------------------
 
-Every atomic holds a scoreboard entry from its read until its write-back is in
-the request port's output register (or, for a failed compare-and-swap, until its
-response). A later put word or atomic to the same word is held, with all that
-follows it, until then. The result is that handlers to one word take effect in
-the cache in message order: every atomic sees the effects of all earlier puts
-and atomics to its word, and every put word overwrites them. Handlers to
-different words may reach the cache in any order. The round trip as the
-scoreboard sees it (allocating edge to the next allocating edge of the same
-entry) is the cache latency plus two cycles.
+Every atomic's read carries the tag of a scoreboard entry, which can be taken again
+from the cycle after the read's response. Its word stays held until its
+write-back is in the request port's output register (or, for a failed
+compare-and-swap, until its response): a later put word or atomic to the same
+word waits, with all that follows it, until then. The result is that handlers
+to one word take effect in the cache in message order: every atomic sees the
+effects of all earlier puts and atomics to its word, and every put word
+overwrites them. Handlers to different words may reach the cache in any order.
+
+A tag can therefore be used by a new read while the write-back of its previous
+atomic is still waiting to leave, and that write-back can follow the new read
+on the port with the same tag. Only reads are answered, so the cache sees at
+most one outstanding read for each tag. The round trip as the scoreboard sees
+it, from one allocating edge of an entry to the next, is the cache latency plus
+two cycles.
 
 4.3 Write tags
 --------------
