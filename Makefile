@@ -1,0 +1,148 @@
+#===========================================================================
+# Makefile
+# Build of the dispatch engine from RTL to sign-off
+#===========================================================================
+
+include tools/tools.mk
+
+SHELL           := /bin/bash
+.SHELLFLAGS     := -o pipefail -ec
+.DEFAULT_GOAL   := place
+
+BUILD           := build/ame
+STAMPS          := $(BUILD)/stamps
+export BUILD_DIR := $(BUILD)
+
+RTL             := $(sort $(wildcard rtl/*_pkg.sv)) \
+                   $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+CONSTRAINTS     := constraints/grade.tcl constraints/ame_func.sdc constraints/ame_shift.sdc
+SETTINGS        := flow/settings.tcl tools/tools.mk
+BACK_END        := $(SETTINGS) $(wildcard flow/settings_backend.tcl tools/hooks/*.tcl)
+OPENROAD        := openroad -no_splash -exit
+
+#---------------------------------------------------------------------------
+# Content stamps
+#---------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their
+# dates. Each stamp holds one hash of the stage's inputs and is rewritten
+# only when that hash changes; the stage's outputs depend on the stamp.
+define content_stamp
+$(STAMPS)/$(1).hash: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(SETTINGS)))
+$(eval $(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(CONSTRAINTS) $(SETTINGS)))
+$(eval $(call content_stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(CONSTRAINTS) $(SETTINGS)))
+$(eval $(call content_stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS) $(SETTINGS)))
+$(eval $(call content_stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl $(CONSTRAINTS) $(BACK_END)))
+$(eval $(call content_stamp,route,$(BUILD)/5_cts.odb flow/route.tcl $(CONSTRAINTS) $(BACK_END)))
+$(eval $(call content_stamp,eco,$(BUILD)/6_route.odb flow/eco.tcl $(CONSTRAINTS) $(BACK_END)))
+$(eval $(call content_stamp,final,$(BUILD)/7_eco.odb flow/final.tcl $(CONSTRAINTS) $(BACK_END)))
+
+FORCE:
+
+#---------------------------------------------------------------------------
+# Stages
+#---------------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn place cts route eco final
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+place:     $(BUILD)/4_place.odb
+cts:       $(BUILD)/5_cts.odb
+route:     $(BUILD)/6_route.odb
+eco:       $(BUILD)/7_eco.odb
+final:     $(BUILD)/8_final.odb
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.hash
+	$(SYNTH) $(BUILD) $(THREADS) $(RTL) 2>&1 | tee $(BUILD)/1_synth.log
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
+	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(BUILD)/3_pdn.log
+
+$(BUILD)/4_place.odb: $(STAMPS)/place.hash
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
+
+$(BUILD)/6_route.odb: $(STAMPS)/route.hash
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
+
+$(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
+
+$(BUILD)/8_final.odb: $(STAMPS)/final.hash
+	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/8_final.log
+
+#---------------------------------------------------------------------------
+# Checks
+#---------------------------------------------------------------------------
+
+.PHONY: ci-flow check-floorplan check-floorplan-fails early
+
+# The flow through placement and the floorplan check, as CI runs them. A
+# constraint that names nothing only warns in the layout tool: fail on it.
+ci-flow: place check-floorplan
+	@if grep -E "STA-036[0-9]|STA-0471" $(BUILD)/4_place.log; then \
+	    echo "ci-flow: the constraints name objects that do not exist"; exit 1; fi
+
+check-floorplan: $(BUILD)/4_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+
+# The floorplan check must fail, on each of the three faults planted in a
+# copy of the placed layout
+check-floorplan-fails: $(BUILD)/4_place.odb
+	$(OPENROAD) tests/cases/floorplan_faults.tcl > $(BUILD)/floorplan_faults.log 2>&1
+	@if PLACED_DEF=$(BUILD)/floorplan_faults.def $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/floorplan_faults.log 2>&1; then \
+	    echo "check-floorplan: passed a layout with planted faults"; exit 1; fi
+	@for fault in "banks .* face a" "1 missing" "off their edge or layer: 1"; do \
+	    grep -E "^FAIL .*$$fault" $(BUILD)/floorplan_faults.log || \
+	    { echo "check-floorplan: missed the fault '$$fault'"; exit 1; }; done
+
+# Constraints and taps on the placed DEF
+early: $(BUILD)/4_place.odb
+	signoff run signoff/ame.toml --early $(BUILD)/4_place.def
+
+#---------------------------------------------------------------------------
+# Picture
+#---------------------------------------------------------------------------
+
+.PHONY: picture
+
+picture: doc/ame_placed.png
+
+doc/ame_placed.png: $(BUILD)/4_place.odb
+	@printf '%s\n' \
+	    'source flow/settings.tcl' \
+	    'read_lef $$kit_tech_lef' \
+	    'foreach lef [concat $$kit_cell_lefs [macro_lefs]] { read_lef $$lef }' \
+	    'read_def $(BUILD)/4_place.def' \
+	    'set hidden [lmap layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} { list -display_option [list Layers/$$layer false] }]' \
+	    'save_image -resolution 0.2 {*}[concat {*}$$hidden] $@' > $(BUILD)/picture.tcl
+	$(PICTURE) $(BUILD)/picture.tcl
+
+#---------------------------------------------------------------------------
+# Back end and models
+#---------------------------------------------------------------------------
+
+-include flow/backend.mk
+-include model/model.mk
+
+#---------------------------------------------------------------------------
+# Clean
+#---------------------------------------------------------------------------
+
+.PHONY: clean
+
+clean:
+	rm -rf $(BUILD)

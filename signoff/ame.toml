@@ -1,0 +1,97 @@
+#===========================================================================
+# ame.toml
+# Sign-off configuration of the dispatch engine
+#===========================================================================
+
+include = "signoff/ame.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/ame/1_synth.v"
+def   = "build/ame/8_final.def"
+gds   = "build/ame/8_final.gds"
+
+#---------------------------------------------------------------------------
+# Modes
+#---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ame_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ame_shift.sdc"]
+
+#---------------------------------------------------------------------------
+# Macros
+#---------------------------------------------------------------------------
+
+# The kit's models OR a write into the old word, and fakeram7_64x256 has
+# none; these models replace the word.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.v"]
+
+#---------------------------------------------------------------------------
+# Scan
+#---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are put in after the floorplan; the RTL ties the scan outputs low"
+
+#---------------------------------------------------------------------------
+# Crossings
+#---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each reset pin enters a two-stage synchronizer in its own domain"
+
+# Register port: a four-phase handshake of two levels, each into a
+# two-flop synchronizer on the other side
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_level", "u_registers.acknowledge"]
+reason = "request and acknowledge levels of the register port's four-phase handshake"
+
+# The register port holds its write fields while the request is high; the
+# core loads them by a clock gate that the synchronized request opens
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.held_write", "u_reg_port.held_address", "u_reg_port.held_data"]
+reason = "held stable while the request is high, and loaded after its synchronizer"
+
+# The core holds its read data while the acknowledge is high; the register
+# port loads them by a clock gate that the synchronized acknowledge opens
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.read_data"]
+reason = "read data held stable while the acknowledge is high, and loaded after its synchronizer"
+
+#---------------------------------------------------------------------------
+# Structure
+#---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide at byte addresses, and the specification ignores address bits 1:0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["host_ntf_data[19]", "host_ntf_data[20]", "host_ntf_data[21]", "host_ntf_data[22]", "host_ntf_data[23]"]
+reason = "notification bits 23:19 hold no field and are zero by the specification"
