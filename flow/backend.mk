@@ -1,0 +1,146 @@
+#===========================================================================
+# backend.mk
+# Hand-off views, final picture and layout checks
+#===========================================================================
+
+# Included by the Makefile after tools/tools.mk, which gives LAYOUT,
+# PICTURE and SIMULATE; BUILD is the design's build folder. The checks
+# pipe into tee, so they need the Makefile's pipefail shell flags.
+
+KIT_DIR         ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+KIT_LEFS        := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach flavour,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(KIT_DIR)/lef/$(macro).lef)
+KIT_GDS         := $(foreach flavour,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_VERILOG     := $(KIT_DIR)/verilog/stdcell
+PYTHON_KLAYOUT  ?= $(or $(PYTHON_EXE),python3)
+
+VIEWS           := $(BUILD)/views
+CHECKS          := $(BUILD)/checks
+BAD             := $(BUILD)/bad_inputs
+FINAL_DEF       := $(BUILD)/8_final.def
+FINAL_GDS       := $(BUILD)/8_final.gds
+LAYOUT_ENV      := LAYOUT_LEFS="$(KIT_LEFS)"
+
+#---------------------------------------------------------------------------
+# Hand-off views
+#---------------------------------------------------------------------------
+
+.PHONY: views gds picture-final
+
+$(FINAL_DEF): $(BUILD)/8_final.odb
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	$(PYTHON_KLAYOUT) flow/gds.py --def $(FINAL_DEF) --top ame \
+	    --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) --gds $(KIT_GDS) \
+	    --out $@ 2>&1 | tee $(BUILD)/8_final_gds.log
+
+# One session a corner, so that each view has its own corner's delays
+$(VIEWS)/ame_%.lib: $(BUILD)/8_final.odb
+	VIEW_CORNER=$* $(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/8_final_view_$*.log
+
+views: $(FINAL_GDS) $(VIEWS)/ame_ss.lib $(VIEWS)/ame_ff.lib
+
+picture-final: doc/ame_layout.png
+
+# save_image writes nothing under -gui (GUI-0078), so the flag is dropped
+doc/ame_layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
+	LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_ENV) PICTURE=$@ $(PICTURE:-gui=) scripts/layout_picture.tcl
+
+#---------------------------------------------------------------------------
+# Layout checks
+#---------------------------------------------------------------------------
+
+.PHONY: check-m7 check-clock-layers clock-report vt-share scan-shift backend-checks
+
+check-m7: $(FINAL_GDS)
+	@mkdir -p $(CHECKS)
+	$(PYTHON_KLAYOUT) scripts/check_m7_tracks.py $(FINAL_GDS) 2>&1 | tee $(CHECKS)/m7_tracks.log
+
+check-clock-layers: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_ENV) $(LAYOUT) scripts/clock_layers.tcl 2>&1 | tee $(CHECKS)/clock_layers.log
+
+clock-report: $(FINAL_DEF) $(VIEWS)/ame_ss.lib
+	@mkdir -p $(CHECKS)
+	status=0; for corner in ss ff; do \
+	    LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(VIEWS)/ame_$$corner.spef CLOCK_CORNER=$$corner $(LAYOUT_ENV) \
+	        $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(CHECKS)/clock_report_$$corner.log || status=1; \
+	done; exit $$status
+
+vt-share: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_ENV) $(LAYOUT) scripts/vt_share.tcl 2>&1 | tee $(CHECKS)/vt_share.log
+
+scan-shift: $(BUILD)/8_final.odb
+	@mkdir -p $(CHECKS)
+	python3 scripts/scan_shift.py $(VIEWS)/ame.v --work $(CHECKS)/scan_shift \
+	    --kit-verilog $(KIT_VERILOG) --lef $(KIT_LEFS) \
+	    --sim '$(SIMULATE) -nospecify {files} --top {top}' 2>&1 | tee $(CHECKS)/scan_shift.log
+
+backend-checks: check-m7 check-clock-layers clock-report vt-share scan-shift
+
+#---------------------------------------------------------------------------
+# Checks on bad inputs
+#---------------------------------------------------------------------------
+
+# Each bad input is made from a copy of a good result and must fail its
+# check. The -bad targets run the check and fail with it; the -fails
+# targets pass only when the check fails there.
+
+BAD_CHECKS      := check-m7 check-clock-layers clock-report vt-share scan-shift
+
+.PHONY: $(addsuffix -bad,$(BAD_CHECKS)) $(addsuffix -fails,$(BAD_CHECKS)) bad-inputs-fail
+
+check-m7-bad: $(FINAL_GDS)
+	@mkdir -p $(BAD)
+	$(PYTHON_KLAYOUT) tests/cases/plant_m7_shape.py $(FINAL_GDS) $(BAD)/m7_planted.gds
+	$(PYTHON_KLAYOUT) scripts/check_m7_tracks.py $(BAD)/m7_planted.gds
+
+check-clock-layers-bad: $(FINAL_DEF)
+	@mkdir -p $(BAD)
+	python3 tests/cases/move_trunk_to_m3.py $(FINAL_DEF) $(BAD)/trunk_on_m3.def
+	LAYOUT_DEF=$(BAD)/trunk_on_m3.def $(LAYOUT_ENV) $(LAYOUT) scripts/clock_layers.tcl
+
+clock-report-bad: $(FINAL_DEF)
+	@mkdir -p $(BAD)
+	LAYOUT_DEF=$(FINAL_DEF) BAD_DEF=$(BAD)/late_port_register.def $(LAYOUT_ENV) \
+	    $(LAYOUT) tests/cases/delay_port_register.tcl
+	LAYOUT_DEF=$(BAD)/late_port_register.def CLOCK_CORNER=ss $(LAYOUT_ENV) $(LAYOUT) scripts/clock_report.tcl
+
+vt-share-bad: $(FINAL_DEF)
+	@mkdir -p $(BAD)
+	python3 tests/cases/plant_slvt.py $(FINAL_DEF) $(BAD)/slvt_planted.def
+	LAYOUT_DEF=$(BAD)/slvt_planted.def $(LAYOUT_ENV) $(LAYOUT) scripts/vt_share.tcl
+
+scan-shift-bad: $(BUILD)/8_final.odb
+	@mkdir -p $(BAD)
+	python3 tests/cases/cut_scan_chain.py $(VIEWS)/ame.v $(BAD)/ame_cut_chain.v
+	python3 scripts/scan_shift.py $(BAD)/ame_cut_chain.v --work $(BAD)/scan_shift \
+	    --kit-verilog $(KIT_VERILOG) --lef $(KIT_LEFS) \
+	    --sim '$(SIMULATE) -nospecify {files} --top {top}'
+
+# A bad input passes only when its check ran and named the planted fault,
+# so that a missing rule, file or tool is not taken for a catch.
+FAULT_check-m7            := on a reserved track
+FAULT_check-clock-layers  := trunk nets off M5 to M7
+FAULT_clock-report        := from the mean, 1 over
+FAULT_vt-share            := vt_share: FAIL
+FAULT_scan-shift          := is cut at net
+
+define must_fail
+$(1)-fails:
+	@mkdir -p $(BAD)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1)-bad > $(BAD)/$(1).log 2>&1; then \
+	    echo "$(1): the check passed a bad input, see $(BAD)/$(1).log"; exit 1; \
+	elif ! grep -q '$(FAULT_$(1))' $(BAD)/$(1).log; then \
+	    echo "$(1): the check did not name the planted fault, see $(BAD)/$(1).log"; exit 1; \
+	else \
+	    echo "$(1): fails on its bad input as it must"; grep -m 2 '$(FAULT_$(1))' $(BAD)/$(1).log; \
+	fi
+endef
+$(foreach check,$(BAD_CHECKS),$(eval $(call must_fail,$(check))))
+
+bad-inputs-fail: $(addsuffix -fails,$(BAD_CHECKS))
