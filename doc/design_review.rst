@@ -1,0 +1,148 @@
+==========================================================
+Redwing-AME dispatch engine: design review
+==========================================================
+
+1. Findings on the plan
+=======================
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it. Each finding is listed below with its failing case, its
+severity, the fix that the specification now carries, and the test or run that
+covers it. Bench runs are named by their plusargs (``test=NAME``); models are
+run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A one-hot free pick made from registered valid bits gave two RMWs in consecutive cycles the same entry, so the second overwrote the first's address and a later handler to that word was not held.
+     - ``cand`` and ``alt`` (specification 4.2): the decision selects between two registered free entries, and address and valid go to one entry
+     - pipeline model, scheme 1 fails and the chosen rules pass; ``test=hazard``, ``test=counterexamples``
+   * - R2
+     - high
+     - At full load the read that reuses a just-released entry and that entry's own write-back met at the port; the read slipped and the rate fell to 2.03 cycles.
+     - One-entry write-back buffer that yields to a read of another word; its address is a term of the match
+     - ``test=workload`` (FIGURE ``atomic_cycles_per_op``); pipeline model, scheme 3 fails without the compare
+   * - R3
+     - medium
+     - At a true 64-cycle cache latency 32 entries give 2.06 cycles an atomic and 24 give 2.75, so the customer's figures hold only for the occupancy.
+     - The round trip is defined as the scoreboard's occupancy, cache latency plus two
+     - ``test=workload``, both figures (latency 62 and 64); ``make bench-depth24``
+   * - R4
+     - high
+     - Under a long ``reply_tready`` stall the reply places filled, and a completing atomic had no place for its reply.
+     - Reply credits taken at SB, returned when a reply leaves the output register
+     - ``test=reply``
+   * - R5
+     - medium
+     - A single-port queue macro that holds replies spends a write and a read on each new reply, so the stream idles half the time and the backlog only grows.
+     - A new reply goes straight to the prefetch when the macro is empty and no macro read is in flight
+     - ``test=reply`` (rate under scattered stalls)
+   * - R6
+     - high
+     - A 0.096 um blockage on each reserved M7 track left no usable M7 track, and wide straps broke the wide-wire spacing to the chip's wires.
+     - Blockage one wire wide (0.032 um) centred on each reserved track; minimum-width M7 straps; no added clock spacing on M7
+     - M7 track check on the GDS (``make check-m7``); global-route overflow and M7 usage in the run records
+   * - R7
+     - high
+     - The kit's RAM models OR a write into the old word and drive X without ``ce_in``; a descriptor held on the table's output was replaced by a register read.
+     - Replacing-write models for all three macros; every macro output is registered in the cycle after its read
+     - ``test=slots`` (table write during a long hold; slot reuse with new data)
+   * - R8
+     - medium
+     - Without a write mask a 32-bit register write destroyed the other 96 bits of a descriptor.
+     - The register port stages 128 bits and commits them in one table write
+     - ``test=slots`` (descriptor rewrites under traffic)
+   * - R9
+     - high
+     - A core reset alone split a message, and the second argument beat was taken as a header.
+     - ``rst_n`` is shared with the core-domain neighbours; outgoing valids and readies are forced low in reset
+     - ``test=core_reset``
+   * - R10
+     - medium
+     - A repeated host release freed a slot that held a new host message.
+     - Host-owned vector; a read or release of a slot the host does not own is flagged and counted
+     - ``test=errors``; message model, scheme 2 fails without the vector
+   * - R11
+     - high
+     - A release freed a slot while the releasing read still waited for its banks, and the read returned the next message's arguments.
+     - The slot is freed when the releasing read has left the banks
+     - ``test=slots``; message model, scheme 1 fails with the early free
+   * - R12
+     - high
+     - Rows in the 14 um bank channels are too short for the tap inserter, so channel cells broke the tap distance.
+     - Channel taps placed by script; the floorplan check measures tap distance there
+     - ``signoff run --early`` tap rule; ``make check-floorplan``
+   * - R13
+     - medium
+     - Adding 3 mW to each SRAM on top of its Liberty power counted it twice.
+     - 0.6 mW added, giving 3 mW in all
+     - ``signoff run`` power and ir
+
+2. Findings of the second review
+================================
+
+A second reading of the plan gave the cases below. Each was turned into a
+directed test on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A fetch-add released its entry at the end of its response's cycle, but its write-back entered the buffer only a cycle later; a second fetch-add to the word passed in between and read the old value.
+     - The entry released at the last edge stays in the match for one more cycle (specification 4.3)
+     - ``test=hazard``; pipeline model, scheme 2 fails without the term
+   * - S2
+     - high
+     - Two RMWs in consecutive cycles after a hold took candidates from stale state, so one address went into the other's entry, or both got the same tag.
+     - ``alt`` excludes ``cand``; the address is written only into ``cand``, a free entry
+     - ``test=hazard``, ``test=counterexamples``; pipeline model, scheme 4 fails
+   * - S3
+     - medium
+     - The block's extraction sees the reserved M7 tracks empty, so the chip's bus wires 32 nm from every block M7 wire are missing from setup, hold, slew and the hand-off views.
+     - Open: the block's sign-off extraction keeps the tracks empty; an own check times the block with the chip's wires added
+     - ``make coupled-timing`` (own check with wires on every reserved track)
+   * - S4
+     - high
+     - A host or put handler was dispatched before its last argument beat, so a pause on the receive stream let the host read stale arguments.
+     - A put or host handler leaves DS only when its last beat is being written, an atomic once its operands are captured
+     - ``test=slots`` (receive gaps between argument beats)
+   * - S5
+     - high
+     - Replies stored in the queue macro waited without limit behind new replies that went straight to the prefetch.
+     - A new reply bypasses the macro only when it is empty and no read is in flight
+     - ``test=reply`` (maximum reply age)
+
+3. Findings during the work
+===========================
+
+The project's own models and runs found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - The interface said that an atomic holds its tag until its write-back leaves, which forbids the reuse that the 2-cycle rate needs.
+     - The interface (4.2) now states that a tag can be reused while the previous write-back waits; the cache ignores write tags
+     - ``test=workload``, ``test=random``
