@@ -74,7 +74,8 @@
    "+test=core_reset",
    "+test=reg_reset",
    "+test=counterexamples"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/ame_model.sv",
