@@ -21,6 +21,9 @@ PICTURE         := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 # Four-state simulation
 SIMULATE        := poppy sim
 
+# Gate netlist run: {files} and {top} are filled in by the caller
+NETLIST_SIMULATE := poppy sim -nospecify {files} --top {top}
+
 # Equivalence of a netlist with the RTL: $(EQUIV) --config JOB, whose job
 # file carries the thread count as 'threads: $(THREADS)'
 EQUIV           := eqcheck
