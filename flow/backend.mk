@@ -4,7 +4,7 @@
 #===========================================================================
 
 # Included by the Makefile after tools/tools.mk, which gives LAYOUT,
-# PICTURE and SIMULATE; BUILD is the design's build folder. The checks
+# PICTURE and NETLIST_SIMULATE; BUILD is the design's build folder. The checks
 # pipe into tee, so they need the Makefile's pipefail shell flags.
 
 KIT_DIR         ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -78,7 +78,7 @@ scan-shift: $(BUILD)/8_final.odb
 	@mkdir -p $(CHECKS)
 	python3 scripts/scan_shift.py $(VIEWS)/ame.v --work $(CHECKS)/scan_shift \
 	    --kit-verilog $(KIT_VERILOG) --lef $(KIT_LEFS) \
-	    --sim '$(SIMULATE) -nospecify {files} --top {top}' 2>&1 | tee $(CHECKS)/scan_shift.log
+	    --sim '$(NETLIST_SIMULATE)' 2>&1 | tee $(CHECKS)/scan_shift.log
 
 backend-checks: check-m7 check-clock-layers clock-report vt-share scan-shift
 
@@ -120,7 +120,7 @@ scan-shift-bad: $(BUILD)/8_final.odb
 	python3 tests/cases/cut_scan_chain.py $(VIEWS)/ame.v $(BAD)/ame_cut_chain.v
 	python3 scripts/scan_shift.py $(BAD)/ame_cut_chain.v --work $(BAD)/scan_shift \
 	    --kit-verilog $(KIT_VERILOG) --lef $(KIT_LEFS) \
-	    --sim '$(SIMULATE) -nospecify {files} --top {top}'
+	    --sim '$(NETLIST_SIMULATE)'
 
 # A bad input passes only when its check ran and named the planted fault,
 # so that a missing rule, file or tool is not taken for a catch.
