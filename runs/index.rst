@@ -1,0 +1,65 @@
+==========================================================
+Redwing-AME dispatch engine: runs
+==========================================================
+
+1. Table of runs
+================
+
+Each run of the flow that decided something is listed below, newest last.
+Timing is at SS with the long-life grade for setup and at FF for hold, from
+the flow's own reports unless the row names a sign-off run. Area is the placed
+cell area without macros, fill and taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 12 10 9 10 9 8 10 12
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - draft before 0a79ac8
+     - placement
+     - +73
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - :doc:`run01_trial_placement`
+   * - 2
+     - 0a79ac8
+     - sign-off
+     - +41.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 11,164
+     - :doc:`run02_first_signoff`
+
+2. Scoreboard depth
+===================
+
+The scoreboard depth was set from the synthesized cell count. The counts at
+each depth tried are listed below (synthesis at SS, registers kept, before scan
+and layout).
+
+=====  ============  ===========  ==============================
+Depth  Cells         Registers    Run
+=====  ============  ===========  ==============================
+32     39,552        16,141       run 2 (sign-off figure synth_cells)
+24     34,778        13,693       trial synthesis of commit 0a79ac8
+=====  ============  ===========  ==============================
+
+An entry costs about 590 cells. The largest accepted depth, 32, comes nearest
+the planned 48,000 cell instances, and it is the depth that meets the atomic
+rate of one every two cycles, so ``SB_DEPTH`` stays at 32. Scan, the clock tree
+and hold repair take the placed design to about 71,600 instances (run 2).
