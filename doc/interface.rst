@@ -199,7 +199,8 @@ nothing. A message that fails its window check makes no request, counts in
 ``ERR_WINDOW``, and returns a reply with status 2 if it asked for one. A message
 whose descriptor kind is 0, or an atomic whose operation is 14 or 15, makes no
 request, counts in ``ERR_HANDLER``, and returns a reply with status 3 if it
-asked for one. Host handlers ignore ``reply`` and the window.
+asked for one. A handler error takes precedence over a window error. Host
+handlers ignore ``reply`` and the window.
 
 3.3 Notification
 ----------------
@@ -238,7 +239,7 @@ Bits       Field                Meaning
 31:16      ``message_id``       header field
 63:32      ``source``           header field
 127:64     ``value``            atomics: the word's value before the operation; else 0
-176:128    ``address``          first word written or the atomic's word; 0 on errors
+176:128    ``address``          first word of the put (also with no argument beat) or the atomic's word; 0 on errors
 =========  ===================  ============================================
 
 3.5 Atomic operations
@@ -417,3 +418,8 @@ In functional mode ``test_mode`` and ``scan_en`` are 0. In scan shift both are
 1, both clocks run at 100 MHz, and each chain shifts from ``scan_in[i]`` to
 ``scan_out[i]``. The chains are stitched after synthesis; in the RTL
 ``scan_out`` is driven low.
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed: each domain is in
+reset from the first rising edge of its clock at which its reset port is low,
+and leaves reset at the first rising edge at which it is high, so that the
+tester controls the reset while the synchronizer flip-flops sit in a chain.
