@@ -113,6 +113,58 @@ check-floorplan-fails: $(BUILD)/4_place.odb
 early: $(BUILD)/4_place.odb
 	signoff run signoff/ame.toml --early $(BUILD)/4_place.def
 
+.PHONY: check-placed check-placed-fails
+
+# Placement, supplies and the constraints that the layout tool only warns of
+check-placed: $(BUILD)/4_place.odb
+	$(LAYOUT) scripts/check_placed.tcl 2>&1 | tee $(BUILD)/check_placed.log
+
+# The placement check must fail on each of the five planted faults
+check-placed-fails: $(BUILD)/4_place.odb
+	$(LAYOUT) tests/cases/placed_faults.tcl > $(BUILD)/placed_faults.log 2>&1
+	@if PLACED_DEF=$(BUILD)/placed_faults.def EXTRA_SDC=$(BUILD)/placed_faults.sdc \
+	    $(LAYOUT) scripts/check_placed.tcl >> $(BUILD)/placed_faults.log 2>&1; then \
+	    echo "check-placed: passed a layout with planted faults"; exit 1; fi
+	@for fault in "constraints that match nothing" "unconstrained endpoints" "legal placement" \
+	    "every VDD shape" "supply pins off"; do \
+	    grep -E "^FAIL $$fault" $(BUILD)/placed_faults.log || \
+	    { echo "check-placed: missed the fault '$$fault'"; exit 1; }; done
+	@echo "check-placed-fails: each planted fault is found, as it must be"
+
+# Equivalence of the placed netlist with the RTL
+include tools/equiv.mk
+
+#---------------------------------------------------------------------------
+# Continuous integration
+#---------------------------------------------------------------------------
+
+.PHONY: ci
+
+# Steps run in turn and are timed, and the first failure ends the run. A
+# sign-off run with --only or --early passes only with SIGNOFF PARTIAL.
+ci:
+	@begin=$$(date +%s); \
+	step() { \
+	    local name=$$1 start=$$(date +%s); shift; \
+	    echo "ci: $$name"; \
+	    if "$$@"; then echo "ci: $$name passed in $$(( $$(date +%s) - start )) s"; \
+	    else echo "ci: $$name FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
+	}; \
+	partial() { \
+	    local out=$$1; shift; mkdir -p $$(dirname $$out); \
+	    signoff run signoff/ame.toml -j $(THREADS) --out $$out "$$@" 2>&1 | tee $$out.log && \
+	    tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL'; \
+	}; \
+	step function           partial build/signoff_ci --only lock,design,bench,mutants; \
+	step flow               $(MAKE) --no-print-directory ci-flow; \
+	step check-placed       $(MAKE) --no-print-directory check-placed; \
+	step check-placed-fails $(MAKE) --no-print-directory check-placed-fails; \
+	step equiv              $(MAKE) --no-print-directory equiv; \
+	step equiv-fails        $(MAKE) --no-print-directory equiv-fails; \
+	step early              partial build/signoff_early --early $(BUILD)/4_place.def; \
+	step floorplan-fails    $(MAKE) --no-print-directory check-floorplan-fails; \
+	echo "ci: every step passed in $$(( $$(date +%s) - begin )) s"
+
 #---------------------------------------------------------------------------
 # Picture
 #---------------------------------------------------------------------------
