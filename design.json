@@ -73,7 +73,8 @@
    "+test=errors",
    "+test=core_reset",
    "+test=reg_reset",
-   "+test=counterexamples"
+   "+test=counterexamples",
+   "+test=test_mode"
   ],
   "timescale": "1ns/1ps"
  },
