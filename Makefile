@@ -166,6 +166,43 @@ ci:
 	echo "ci: every step passed in $$(( $$(date +%s) - begin )) s"
 
 #---------------------------------------------------------------------------
+# Hand-off and full sign-off
+#---------------------------------------------------------------------------
+
+.PHONY: handoff signoff
+
+HANDOFF         := build/handoff
+
+handoff: views
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/8_final.gds          $(HANDOFF)/ame.gds
+	cp $(BUILD)/views/ame.lef        $(HANDOFF)/ame.lef
+	cp $(BUILD)/views/ame.v          $(HANDOFF)/ame.v
+	cp $(BUILD)/views/ame_ss.lib     $(HANDOFF)/ame_ss.lib
+	cp $(BUILD)/views/ame_ff.lib     $(HANDOFF)/ame_ff.lib
+	cp $(BUILD)/views/ame_ss.spef    $(HANDOFF)/ame_ss.spef
+	cp constraints/ame_func.sdc      $(HANDOFF)/ame_func.sdc
+	cp constraints/ame_shift.sdc     $(HANDOFF)/ame_shift.sdc
+	cp constraints/grade.tcl         $(HANDOFF)/grade.tcl
+
+# Every stage from an empty build folder, the sign-off command, then the
+# project's own checks. Every step runs; the target fails if any failed.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory final handoff
+	@status=0; \
+	run() { \
+	    local name=$$1; shift; echo "signoff: $$name"; \
+	    if "$$@"; then echo "signoff: $$name passed"; else echo "signoff: $$name FAILED"; status=1; fi; \
+	}; \
+	run sign-off          signoff run signoff/ame.toml; \
+	run backend-checks    $(MAKE) --no-print-directory -k backend-checks; \
+	run coupled-timing    $(MAKE) --no-print-directory coupled-timing; \
+	run reset-x           $(MAKE) --no-print-directory reset-x; \
+	run bench-depth24     $(MAKE) --no-print-directory bench-depth24; \
+	exit $$status
+
+#---------------------------------------------------------------------------
 # Picture
 #---------------------------------------------------------------------------
 
@@ -189,6 +226,8 @@ doc/ame_placed.png: $(BUILD)/4_place.odb
 
 -include flow/backend.mk
 -include model/model.mk
+include tb/tb.mk
+-include scripts/coupling.mk
 
 #---------------------------------------------------------------------------
 # Clean
