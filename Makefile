@@ -155,7 +155,7 @@ ci:
 	    signoff run signoff/ame.toml -j $(THREADS) --out $$out "$$@" 2>&1 | tee $$out.log && \
 	    tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL'; \
 	}; \
-	step function           partial build/signoff_ci --only lock,design,bench,mutants; \
+	step function           partial build/signoff_ci --only lock,design,bench,coverage,mutants; \
 	step flow               $(MAKE) --no-print-directory ci-flow; \
 	step check-placed       $(MAKE) --no-print-directory check-placed; \
 	step check-placed-fails $(MAKE) --no-print-directory check-placed-fails; \
