@@ -146,3 +146,13 @@ The project's own models and runs found the cases below.
      - The interface said that an atomic holds its tag until its write-back leaves, which forbids the reuse that the 2-cycle rate needs.
      - The interface (4.2) now states that a tag can be reused while the previous write-back waits; the cache ignores write tags
      - ``test=workload``, ``test=random``
+   * - P2
+     - medium
+     - With double spacing on M5 and M6 for clock trunks, the trees of the scoreboard's 32 entry clock gates, which start from one spot, found too few M6 tracks, and 29 trunk nets were routed partly on M4.
+     - Trunks take double spacing on M5 only (specification 7); the ECO stage reroutes any trunk net with wire below M5 and stops the flow if one remains
+     - ``make check-clock-layers`` on every routed layout
+   * - P3
+     - medium
+     - The flow's timer gives nets held by ``test_mode``'s case analysis no transition, so three such nets left repair at 138 ps while sign-off timed them.
+     - The ECO stage repairs those nets with the port freed, and keeps 5% of each slew limit in hand
+     - ``signoff run`` electrical

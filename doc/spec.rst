@@ -260,9 +260,11 @@ reserved track, and for any M7 shape wider than the minimum within the wide-wire
 spacing of one.
 
 The clock root sits at the die centre. Clock nets above the last buffer level
-are routed on M5 to M7 only, with a non-default rule that adds spacing on M5 and
-M6 but not on M7, where the free tracks sit at minimum spacing from the chip's
-wires. A project report lists clock wire length by layer. Leaf nets may use any
+are routed on M5 to M7 only, with a non-default rule that doubles the spacing
+on M5. M7 keeps minimum spacing, because its free tracks sit at minimum spacing
+from the chip's wires. M6 keeps it too: with double spacing there, the trees of
+the scoreboard's 32 entry clock gates, which start from one spot, found too few
+M6 tracks and 29 trunk nets fell to M4. A project report lists clock wire length by layer. Leaf nets may use any
 layer. Clock slew is at most 50 ps and data slew at most 100 ps.
 
 The grid has M1 and M2 rails, M5 and M6 straps, minimum-width M7 straps on free
