@@ -44,6 +44,16 @@ cell area without macros, fill and taps.
      - 0
      - 11,164
      - :doc:`run02_first_signoff`
+   * - 3
+     - 2b51b2b
+     - sign-off
+     - +60.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 10,686
+     - :doc:`run03_closure`
 
 2. Scoreboard depth
 ===================
