@@ -180,7 +180,9 @@ handoff: views
 	cp $(BUILD)/views/ame.v          $(HANDOFF)/ame.v
 	cp $(BUILD)/views/ame_ss.lib     $(HANDOFF)/ame_ss.lib
 	cp $(BUILD)/views/ame_ff.lib     $(HANDOFF)/ame_ff.lib
-	cp $(BUILD)/views/ame_ss.spef    $(HANDOFF)/ame_ss.spef
+	cp $(BUILD)/views/ame_ss.spef    $(HANDOFF)/ame.spef
+	cp $(BUILD)/coupled/final/SS.spef $(HANDOFF)/ame_ss.spef
+	cp $(BUILD)/coupled/final/FF.spef $(HANDOFF)/ame_ff.spef
 	cp constraints/ame_func.sdc      $(HANDOFF)/ame_func.sdc
 	cp constraints/ame_shift.sdc     $(HANDOFF)/ame_shift.sdc
 	cp constraints/grade.tcl         $(HANDOFF)/grade.tcl

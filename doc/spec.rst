@@ -260,12 +260,25 @@ reserved track, and for any M7 shape wider than the minimum within the wide-wire
 spacing of one.
 
 The clock root sits at the die centre. Clock nets above the last buffer level
-are routed on M5 to M7 only, with a non-default rule that doubles the spacing
-on M5. M7 keeps minimum spacing, because its free tracks sit at minimum spacing
-from the chip's wires. M6 keeps it too: with double spacing there, the trees of
-the scoreboard's 32 entry clock gates, which start from one spot, found too few
-M6 tracks and 29 trunk nets fell to M4. A project report lists clock wire length by layer. Leaf nets may use any
-layer. Clock slew is at most 50 ps and data slew at most 100 ps.
+are routed on M5 and M6 only, with a non-default rule that doubles the spacing
+on M5. They keep off M7, because every free M7 track lies 32 nm from a chip
+bus wire: with those wires switching, trunks with 40 to 90 um of M7 broke the
+clock slew limit. M6 keeps minimum spacing: with double spacing there, the
+trees of the scoreboard's 32 entry clock gates, which start from one spot,
+found too few M6 tracks and 29 trunk nets fell to M4. A project report lists
+clock wire length by layer and fails on trunk wire below M5 away from a pin
+or above M6. Leaf nets may use any layer. Clock slew is at most 50 ps and data
+slew at most 100 ps.
+
+The block is closed with the chip's bus wires in place, not only with the
+reserved tracks empty. The ECO extracts the routed layout once more with a
+wire on every reserved track and folds each coupling to one into a grounded
+capacitor, doubled at SS (a bus bit switching against the block's wire) and
+dropped at FF (switching with it). It repairs slew, setup and hold against
+those parasitics in two rounds, the second against the first one's result,
+since nets that it routes anew can land beside a bus wire. The Liberty views
+and the SPEF files handed over are made from the same parasitics of the
+final layout. The GDS keeps the reserved tracks empty.
 
 The grid has M1 and M2 rails, M5 and M6 straps, minimum-width M7 straps on free
 tracks only, and M8 and M9 straps, with the block's supply pins on M9. The

@@ -16,11 +16,52 @@ KIT_VERILOG     := $(KIT_DIR)/verilog/stdcell
 PYTHON_KLAYOUT  ?= $(or $(PYTHON_EXE),python3)
 
 VIEWS           := $(BUILD)/views
+COUPLED         := $(BUILD)/coupled
 CHECKS          := $(BUILD)/checks
 BAD             := $(BUILD)/bad_inputs
 FINAL_DEF       := $(BUILD)/8_final.def
 FINAL_GDS       := $(BUILD)/8_final.gds
 LAYOUT_ENV      := LAYOUT_LEFS="$(KIT_LEFS)"
+
+#---------------------------------------------------------------------------
+# Parasitics with the chip's buses
+#---------------------------------------------------------------------------
+
+# The router's extractor leaves out pinless nets, so OpenROAD extracts the
+# layout with a wire on every reserved M7 track and folds them out.
+# The bus factors stand in the back-end settings, so a change there
+# extracts again too.
+EXTRACT_COUPLED := openroad -no_splash -exit -threads $(THREADS) flow/coupled_parasitics.tcl
+$(eval $(call content_stamp,coupled,flow/coupled_parasitics.tcl $(BACK_END)))
+
+$(COUPLED)/route/SS.spef $(COUPLED)/route/FF.spef &: $(BUILD)/6_route.odb $(STAMPS)/coupled.hash
+	COUPLED_DEF=$(BUILD)/6_route.def COUPLED_DIR=$(COUPLED)/route \
+	    $(EXTRACT_COUPLED) 2>&1 | tee $(BUILD)/6_coupled.log
+
+$(COUPLED)/eco/SS.spef $(COUPLED)/eco/FF.spef &: $(BUILD)/7_eco_first.odb $(STAMPS)/coupled.hash
+	COUPLED_DEF=$(BUILD)/7_eco_first.def COUPLED_DIR=$(COUPLED)/eco \
+	    $(EXTRACT_COUPLED) 2>&1 | tee $(BUILD)/7_coupled.log
+
+$(COUPLED)/final/SS.spef $(COUPLED)/final/FF.spef &: $(BUILD)/8_final.odb $(STAMPS)/coupled.hash
+	COUPLED_DEF=$(FINAL_DEF) COUPLED_DIR=$(COUPLED)/final \
+	    $(EXTRACT_COUPLED) 2>&1 | tee $(BUILD)/8_coupled.log
+
+#---------------------------------------------------------------------------
+# ECO in two rounds
+#---------------------------------------------------------------------------
+
+# The ECO repairs against the folded files, but the nets that it routes
+# anew may land beside a chip wire. In a trial build on this flow, one
+# round left a hold cell that it had sized down driving 8 um of new M7 wire
+# at 117 ps of slew, so a second round repairs against the first round's
+# result. The stage itself, 7_eco.odb, is the second round.
+$(BUILD)/7_eco_first.odb: $(STAMPS)/eco.hash $(COUPLED)/route/SS.spef $(COUPLED)/route/FF.spef
+	ECO_SPEF_DIR=$(COUPLED)/route ECO_OUTPUT=$(BUILD)/7_eco_first \
+	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco_first.log
+
+$(BUILD)/7_eco.odb: $(COUPLED)/eco/SS.spef $(COUPLED)/eco/FF.spef
+$(BUILD)/7_eco.odb: private export ECO_SPEF_DIR := $(COUPLED)/eco
+$(BUILD)/7_eco.odb: private export ECO_INPUT := $(BUILD)/7_eco_first.odb
 
 #---------------------------------------------------------------------------
 # Hand-off views
@@ -37,8 +78,9 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	    --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) --gds $(KIT_GDS) \
 	    --out $@ 2>&1 | tee $(BUILD)/8_final_gds.log
 
-# One session a corner, so that each view has its own corner's delays
-$(VIEWS)/ame_%.lib: $(BUILD)/8_final.odb
+# One session a corner, so that each view has its own corner's delays,
+# with the chip's wires switching as in the ECO
+$(VIEWS)/ame_%.lib: $(BUILD)/8_final.odb $(COUPLED)/final/SS.spef $(COUPLED)/final/FF.spef
 	VIEW_CORNER=$* $(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/8_final_view_$*.log
 
 views: $(FINAL_GDS) $(VIEWS)/ame_ss.lib $(VIEWS)/ame_ff.lib
@@ -90,7 +132,7 @@ backend-checks: check-m7 check-clock-layers clock-report vt-share scan-shift
 # check. The -bad targets run the check and fail with it; the -fails
 # targets pass only when the check fails there.
 
-BAD_CHECKS      := check-m7 check-clock-layers clock-report vt-share scan-shift
+BAD_CHECKS      := check-m7 check-clock-layers check-clock-layers-m7 clock-report vt-share scan-shift
 
 .PHONY: $(addsuffix -bad,$(BAD_CHECKS)) $(addsuffix -fails,$(BAD_CHECKS)) bad-inputs-fail
 
@@ -101,8 +143,13 @@ check-m7-bad: $(FINAL_GDS)
 
 check-clock-layers-bad: $(FINAL_DEF)
 	@mkdir -p $(BAD)
-	python3 tests/cases/move_trunk_to_m3.py $(FINAL_DEF) $(BAD)/trunk_on_m3.def
+	python3 tests/cases/move_trunk_segment.py $(FINAL_DEF) $(BAD)/trunk_on_m3.def M3
 	LAYOUT_DEF=$(BAD)/trunk_on_m3.def $(LAYOUT_ENV) $(LAYOUT) scripts/clock_layers.tcl
+
+check-clock-layers-m7-bad: $(FINAL_DEF)
+	@mkdir -p $(BAD)
+	python3 tests/cases/move_trunk_segment.py $(FINAL_DEF) $(BAD)/trunk_on_m7.def M7
+	LAYOUT_DEF=$(BAD)/trunk_on_m7.def $(LAYOUT_ENV) $(LAYOUT) scripts/clock_layers.tcl
 
 clock-report-bad: $(FINAL_DEF)
 	@mkdir -p $(BAD)
@@ -125,7 +172,8 @@ scan-shift-bad: $(BUILD)/8_final.odb
 # A bad input passes only when its check ran and named the planted fault,
 # so that a missing rule, file or tool is not taken for a catch.
 FAULT_check-m7            := on a reserved track
-FAULT_check-clock-layers  := trunk nets off M5 to M7
+FAULT_check-clock-layers  := below M5 away from its pins
+FAULT_check-clock-layers-m7 := um above M6
 FAULT_clock-report        := from the mean, 1 over
 FAULT_vt-share            := vt_share: FAIL
 FAULT_scan-shift          := is cut at net

@@ -1,15 +1,18 @@
 #===========================================================================
 # clock_layers.tcl
-# Clock wire length by layer, trunks on M5 to M7
+# Clock wire length by layer, trunks on M5 and M6
 #===========================================================================
 
 # Usage: LAYOUT_DEF=routed.def [LAYOUT_LEFS="..."] run with the router's Tcl.
 # A clock net is a leaf when it reaches a clock pin of a register or macro.
 # Every other clock net must have no wire below M5, except the short
 # pieces that reach a pin on M1 from the via stack above it: wire that
-# lies wholly within pin_reach of one of the net's own pins.
+# lies wholly within pin_reach of one of the net's own pins. No trunk may
+# have wire above M6, since every free M7 track lies beside a chip bus
+# wire, and no pin lies up there.
 
-set lowest_trunk_layer M5
+set lowest_trunk_layer  M5
+set highest_trunk_layer M6
 set pin_reach         1.0
 set pass_through      {^(BUF|INV|CKINV|HB|ICG)}
 set clock_ports       {clk reg_clk}
@@ -25,7 +28,8 @@ read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDefUnits]
-set lowest [[$tech findLayer $lowest_trunk_layer] getRoutingLevel]
+set lowest  [[$tech findLayer $lowest_trunk_layer] getRoutingLevel]
+set highest [[$tech findLayer $highest_trunk_layer] getRoutingLevel]
 
 #---------------------------------------------------------------------------
 # Clock nets from the ports down
@@ -95,7 +99,8 @@ dict for {name role} $kind {
         lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
-    set low 0.0
+    set low  0.0
+    set high 0.0
     set iterator [odb::dbWireShapeItr]
     $iterator begin $wire
     while {[$iterator next $shape]} {
@@ -109,6 +114,9 @@ dict for {name role} $kind {
             dict set totals $key 0.0
         }
         dict set totals $key [expr {[dict get $totals $key] + $length}]
+        if {$role eq "trunk" && [$layer getRoutingLevel] > $highest} {
+            set high [expr {$high + $length}]
+        }
         if {$role eq "trunk" && [$layer getRoutingLevel] < $lowest} {
             set access 0
             foreach pin $pins {
@@ -123,9 +131,12 @@ dict for {name role} $kind {
             }
         }
     }
-    set away [expr {$away + $low}]
+    set away [expr {$away + $low + $high}]
     if {$low > 0} {
         lappend faults [format "%s (trunk) has %.3f um below %s away from its pins" $name $low $lowest_trunk_layer]
+    }
+    if {$high > 0} {
+        lappend faults [format "%s (trunk) has %.3f um above %s" $name $high $highest_trunk_layer]
     }
 }
 
@@ -140,7 +151,8 @@ foreach fault [lrange $faults 0 19] {
     puts "clock_layers: $fault"
 }
 if {[llength $faults]} {
-    puts [format "clock_layers: FAIL, %d trunk nets off M5 to M7, %.1f um in all" [llength $faults] $away]
+    puts [format "clock_layers: FAIL, %d trunk nets off %s to %s, %.1f um in all" \
+        [llength $faults] $lowest_trunk_layer $highest_trunk_layer $away]
     exit 1
 }
 if {$trunks == 0} {
