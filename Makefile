@@ -189,6 +189,10 @@ handoff: views
 
 # Every stage from an empty build folder, the sign-off command, then the
 # project's own checks. Every step runs; the target fails if any failed.
+# SIGNOFF_FLAGS passes more options to the sign-off command, such as
+# --record after a change that moves its figures.
+SIGNOFF_FLAGS   :=
+
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory final handoff
@@ -197,7 +201,7 @@ signoff:
 	    local name=$$1; shift; echo "signoff: $$name"; \
 	    if "$$@"; then echo "signoff: $$name passed"; else echo "signoff: $$name FAILED"; status=1; fi; \
 	}; \
-	run sign-off          signoff run signoff/ame.toml; \
+	run sign-off          signoff run signoff/ame.toml -j $(THREADS) $(SIGNOFF_FLAGS); \
 	run backend-checks    $(MAKE) --no-print-directory -k backend-checks; \
 	run coupled-timing    $(MAKE) --no-print-directory coupled-timing; \
 	run reset-x           $(MAKE) --no-print-directory reset-x; \
