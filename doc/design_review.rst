@@ -5,10 +5,9 @@ Redwing-AME dispatch engine: design review
 1. Findings on the plan
 =======================
 
-The plan was reviewed against the requirements before design work, by readers
-who had no part in it. Each finding is listed below with its failing case, its
-severity, the fix that the specification now carries, and the test or run that
-covers it. Bench runs are named by their plusargs (``test=NAME``); models are
+The findings below were made on the plan, against the requirements, before
+design work. Each is listed with its failing case, its severity, the fix that
+the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``); models are
 run by ``make model``.
 
 .. list-table::
@@ -114,8 +113,8 @@ directed test on the design as it stands.
    * - S3
      - medium
      - The block's extraction sees the reserved M7 tracks empty, so the chip's bus wires 32 nm from every block M7 wire are missing from setup, hold, slew and the hand-off views.
-     - Open: the block's sign-off extraction keeps the tracks empty; an own check times the block with the chip's wires added
-     - ``make coupled-timing`` (own check with wires on every reserved track)
+     - Clock trunks stay on M5 and M6; the ECO repairs slew, setup and hold in two rounds against an extraction with a wire on every reserved track, coupling doubled at SS and dropped at FF; the Liberty views and hand-off SPEFs come from the same parasitics, and the GDS keeps the tracks empty
+     - ``make coupled-timing`` (own check with wires on every reserved track, grounded and switching), ``make check-clock-layers`` (no trunk wire above M6)
    * - S4
      - high
      - A host or put handler was dispatched before its last argument beat, so a pause on the receive stream let the host read stale arguments.

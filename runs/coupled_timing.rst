@@ -80,8 +80,9 @@ coupled-timing-bad        the same with the bad input of section 6    ``build/co
 coupled-timing-fails      passes only when the bad run fails setup    ``build/coupling/bad.log``
 ========================  ==========================================  ==========================
 
-The layout was ``build/ame/8_final.def``, written at 2026-12-22 06:12:30 UTC
-(SHA-256 beginning ``a8454925bc967383``), with 1,139 reserved tracks. The
+Sections 4 to 6 describe a layout built before run 3 and before the fix of
+section 8. It was ``build/ame/8_final.def``, written at 2026-12-22 06:12:30
+UTC (SHA-256 beginning ``a8454925bc967383``), with 1,139 reserved tracks. The
 run took 376 s of wall time and 2.8 GB of memory on four threads, most of it
 in extraction, SPEF reading and timing updates.
 
@@ -132,8 +133,9 @@ wire from the neighbours beyond it.
 Clock trunks are kept to M5 to M7 with extra spacing on M5 and M6 only, so
 trunk wire on M7 always lies beside a bus track. In this layout 517 clock
 nets have 10.1 mm of wire on M7, against 40 mm for all data nets. Two
-remedies are open. The trunks can be kept off M7, or the final repair can
-see the chip wires by extracting with them in place.
+remedies were open. The trunks can be kept off M7, or the final repair can
+see the chip wires by extracting with them in place. Run 4 took both
+(section 8).
 
 5. Cross-check with the router's extraction
 ===========================================
@@ -199,4 +201,47 @@ The following are not covered:
 - Corners. The kit has one set of RC rules, so SS and FF share one
   extraction. Hold at SS, which sign-off also judges, is not checked with
   the chip wires.
-- The hand-off SPEF and Liberty, which are not rewritten by this check.
+- The hand-off SPEF and Liberty, which this check does not read. The flow
+  makes them from its own folded extraction of the final layout (section 8).
+
+8. Run 4
+========
+
+Run 4 (runs/run04_release.rst) keeps clock trunks on M5 and M6 and lets the
+ECO repair, in two rounds, against an extraction of the routed layout with
+a wire on every reserved track, folded the same way as the switching column
+here: each coupling to a chip wire becomes a grounded capacitor, doubled at
+SS and dropped at FF (``flow/coupled_parasitics.tcl``). The final DEF
+(SHA-256 beginning ``9a01f7f7e572b905``, from ``make signoff``) gave the
+figures below, in 332 s on four threads.
+
+=============================  ==========  ==========  ==========
+Figure                         Alone       Grounded    Switching
+=============================  ==========  ==========  ==========
+Setup WNS at SS (ps)           61.5        58.3        40.8
+Setup TNS at SS (ps)           0.0         0.0         0.0
+Hold WNS at FF (ps)            8.5         8.5         9.1
+Max data slew (ps)             86.2        86.2        95.0
+Data pins over 100 ps          0           0           0
+Max clock slew (ps)            42.4        42.6        42.6
+Clock pins over 50 ps          0           0           0
+clk setup skew at SS (ps)      233.4       233.6       233.6
+reg_clk setup skew at SS (ps)  163.7       163.8       163.8
+clk hold skew at FF (ps)       -92.6       -92.8       -94.4
+reg_clk hold skew at FF (ps)   -55.5       -55.5       -56.1
+Worst skew change (ps)         +0.0        +0.2        -1.8
+Verdict                        pass        pass        pass
+=============================  ==========  ==========  ==========
+
+The added wires carry 13,987 couplings to block nets, 6.67 pF of the block's
+88.0 pF. The worst data slew with the buses switching is 95.0 ps at
+``rebuffer10046/A``; the worst clock slew stays at a leaf buffer's input,
+``clkbuf_leaf_6__17049_/A``, in every column, since no trunk reaches M7.
+
+The bad input of section 6 on the same layout still fails, as it must:
+setup WNS -244.3 ps (TNS -29,944.2 ps) and 2,750 data pins over 100 ps in
+the switching column::
+
+    coupled_timing: switching: setup WNS -244.3 ps, TNS -29944.2 ps at SS, hold WNS 9.1 ps at FF
+    coupled_timing: switching: FAIL (setup, data slew, clock slew)
+    coupled-timing: fails on its bad input as it must

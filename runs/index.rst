@@ -54,6 +54,16 @@ cell area without macros, fill and taps.
      - 0
      - 10,686
      - :doc:`run03_closure`
+   * - 4
+     - 2b51b2b
+     - sign-off
+     - +55.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 10,662
+     - :doc:`run04_release`
 
 2. Scoreboard depth
 ===================
