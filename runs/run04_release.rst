@@ -79,6 +79,13 @@ Reset (reset-x)                    pass
 Depth 24 bench (bench-depth24)     2.664 cycles an atomic
 =================================  ===========================================
 
+The sign-off DRC runs the deck on 66 of the die's 330 windows of 10 um,
+drawn at random. Four more draws on the same layout
+(``signoff run signoff/ame.toml --only drc --seed N`` for N = 2 to 5, each
+with its own ``--out``) passed too, with no marker outside the stock rules.
+The overlap between the draws was not measured, so the share of the die
+that the deck has seen is not stated.
+
 3. Coupled timing
 =================
 
@@ -102,7 +109,16 @@ switching column.
 4. What stays open
 ==================
 
-Nothing in the sign-off run or in the own checks. The limits of the coupled
+Nothing in the sign-off run or in the own checks fails. One of the 30
+mutants of the general draw survived, as in run 3: the clock pin of the
+clock gate of the host read's response entry 0 inverted. The registers
+behind that gate then load at the falling edge, from data that is already
+stable for the next rising edge, and no logic reads the entry in the cycle
+in which it is written. In the bench's zero-delay simulation the mutant
+therefore behaves exactly as the design, and no test at the ports can tell
+them apart. It is listed here as a weakness of the draw, not of the bench.
+
+The limits of the coupled
 timing check (runs/coupled_timing.rst, section 7) still apply: a fixed
 Miller factor, no noise analysis, and every reserved track taken as used
 over the full height.
