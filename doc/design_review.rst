@@ -42,7 +42,7 @@ run by ``make model``.
    * - R5
      - medium
      - A single-port queue macro that holds replies spends a write and a read on each new reply, so the stream idles half the time and the backlog only grows.
-     - A new reply goes straight to the prefetch when the macro is empty and no macro read is in flight
+     - A three-place prefetch. A new reply goes straight to it while fewer than two places are taken, and the macro is read in every cycle that it is not written and a place is left (specification 5)
      - ``test=reply`` (rate under scattered stalls)
    * - R6
      - high
@@ -123,8 +123,8 @@ directed test on the design as it stands.
    * - S5
      - high
      - Replies stored in the queue macro waited without limit behind new replies that went straight to the prefetch.
-     - A new reply bypasses the macro only when it is empty and no read is in flight
-     - ``test=reply`` (maximum reply age)
+     - A new reply passes a non-empty macro only in a cycle that also reads the oldest stored reply, so a stored reply has at most about twice the 67 credits in replies ahead of it (specification 5)
+     - ``test=reply`` (every reply within 134 cycles of ``reply_tready``, oldest reported)
 
 3. Findings during the work
 ===========================

@@ -73,17 +73,17 @@ accepts it and can be answered in any later cycle, in any order.
 ==========
 
 The figures below come from one run of ``make model`` (rumur 2025.02.02,
-verifier C compiled with ``gcc -O2 -mcx16``, 4 threads for the decided rules and
+verifier C compiled with ``gcc -O2 -mcx16``, 2 threads for the decided rules and
 one thread for the broken variants so that the first counterexample is
 repeatable). The switch constant ``SCHEME`` selects the variant.
 
 ======================  ======  ==============================  ==========  ====
 Model                   Scheme  Result                          States      s
 ======================  ======  ==============================  ==========  ====
-ame_pipeline            0       no error                        1,213,825   53
+ame_pipeline            0       no error                        1,204,625   55
 ame_pipeline            1       two RMWs share an entry         15,606      0
-ame_pipeline            2       same-word order                 112,498     2
-ame_pipeline            3       same-word order                 180,452     3
+ame_pipeline            2       same-word order                 107,170     1
+ame_pipeline            3       same-word order                 171,860     2
 ame_pipeline            4       reply value                     755,420     19
 ame_messages            0       no error                        1,863,532   30
 ame_messages            1       host argument data              597,178     4
@@ -142,6 +142,10 @@ be settled in the model and must hold in the RTL.
 * The address write of rule 2 must go only to a free entry, including in held
   cycles. Scheme 4 shows that an address written into a busy entry corrupts an
   RMW in flight without any double allocation.
+* ``alt`` is the lowest registered free entry other than ``cand``, and takes
+  the entry released in the same cycle only when no entry is free, as the
+  scoreboard does. The model first let a releasing entry compete with the free
+  ones; both orders pass.
 * A put at SB waits while the write-back buffer is full, and an RMW waits when
   ``cand_valid`` is low, when no credit is left, or when the port output
   register is full and ``ac_req_ready`` is low.

@@ -115,7 +115,9 @@ one word follow each other without a bubble.
 
 A registered index ``cand`` names the entry that an RMW at SB takes in this
 cycle. In the same cycle the logic finds ``alt``, the lowest entry that is free
-or is being released at the end of the cycle and is not ``cand``. When SB
+in the registered state and is not ``cand``. Only when no such entry exists does
+``alt`` take the entry that is being released at the end of the cycle, so the
+late response tag stays out of the priority search. When SB
 allocates, ``cand`` takes ``alt``; otherwise it keeps its value. Both choices
 are free in the next cycle, so two RMWs in consecutive cycles never share an
 entry, and the decision only selects between two registered values. The word
@@ -139,8 +141,8 @@ a second fetch-add to the word reads the old value and one update is lost.
 
 An entry is released at the end of its response's handshake cycle when the
 write-back buffer can take its write-back in the next cycle, and otherwise when
-it can. A released entry counts as free for ``alt`` in the cycle of its release.
-The write-back buffer yields the request port to a read of another word, so the
+it can. A released entry serves as ``alt`` in the cycle of its release only
+when no registered entry is free (4.2). The write-back buffer yields the request port to a read of another word, so the
 read that reuses a just-released entry is never pushed back by that entry's own
 write-back. It goes ahead of a put word.
 
@@ -148,9 +150,10 @@ write-back. It goes ahead of a put word.
 -----------------
 
 Every handler that asks for a reply takes a reply credit at SB and waits there
-when none is left, so a completion never waits for the reply generator. The
-generator holds 67 replies (64 queue words, two prefetch places and the output
-register), and a credit returns when a reply leaves the output register.
+when none is left, so a completion never waits for the reply generator. There
+are 67 credits. The generator has 68 places (64 queue words, three prefetch
+places and the output register), and a credit returns when a reply leaves the
+output register.
 
 4.6 Round trip and rates
 ------------------------
@@ -203,11 +206,24 @@ Each 32-byte beat writes four banks in one cycle, and the two halves of a slot,
 and of consecutive even and odd slots, sit in different banks. Bank ports are
 given to receive writes first, then put reads, then host reads.
 
-The reply queue takes a new reply straight into its two-entry prefetch only when
-the macro is empty and no macro read is in flight. Otherwise the reply is
-written to the macro, and the macro is read in every cycle in which it is not
-written. Replies therefore leave in the order of arrival at the queue, and no
-stored reply waits behind newer ones.
+The reply queue feeds the output register from a three-place prefetch. Its
+occupancy counts the prefetch places that hold a reply and a macro read in
+flight, whose data takes a place in the next cycle. A new reply goes straight to
+the prefetch while the occupancy is below two, or is two and the macro is empty
+or full. Otherwise it is written to the macro. The macro is read in every cycle
+in which it is not written, holds a reply, and has a prefetch place for the read
+beside any reply that goes straight in. The room is counted as if the output
+register kept its reply, so the late ``reply_tready`` steers only the output.
+
+While replies are stored, a new reply therefore passes the macro only in a cycle
+that also reads the oldest stored reply, and it takes the prefetch place ahead of
+that read's data. Replies do not leave in order of arrival. Ahead of a stored
+reply leave at most the 66 other replies that hold credits and one passing reply
+for each macro read up to its own, so a stored reply leaves after at most about
+twice the 67 credits in replies. The testbench holds every reply to 134 cycles of
+``reply_tready`` from its completion while transmit takes one reply every two
+cycles behind a backed-up queue, and reports the oldest (``test=reply``).
+The interface allows replies in any order (interface, section 4.4).
 
 The descriptor table has no write mask, so the register port stages a whole
 128-bit descriptor and commits it with one table write. A message sees either
@@ -305,8 +321,11 @@ Fake RAM macros        +10%     -10%     typical-only timing views
 =====================  =======  =======  ==========================================
 
 One set serves both corners and both checks, because the timer cannot tell setup
-from hold in one session, so setup pays the 4% on the launch clock's own branch
-too. The script also sets the transitions (100 ps data, 50 ps clock) and the
+from hold in one session. Setup therefore pays the 4% hold term on the launch
+clock's own branch too, and hold pays the 6% aging of setup on the capture
+clock, because one late clock derate of 1.15 serves both checks. The hold
+repair that this costs is counted in the integration notes (hold cells of the
+final layout). The script also sets the transitions (100 ps data, 50 ps clock) and the
 uncertainties (35 ps setup, 8 ps hold). Setup is judged at SS (0.63 V, 100 C),
 hold at SS and FF.
 

@@ -40,9 +40,9 @@ model:
 	    && gcc -O2 -mcx16 -o $$base $$base.c -lpthread \
 	    || { echo "$$name scheme $$scheme: build failed"; status=1; continue; }; \
 	  start=$$(date +%s); \
-	  timeout $(MODEL_TIMEOUT) $$base > $$base.log 2>&1; rc=$$?; \
+	  rc=0; timeout $(MODEL_TIMEOUT) $$base > $$base.log 2>&1 || rc=$$?; \
 	  secs=$$(( $$(date +%s) - start )); \
-	  states=$$(grep -o '[0-9]* states' $$base.log | tail -1); \
+	  states=$$(grep -o '[0-9]* states' $$base.log | tail -1 || true); \
 	  if [ $$rc -eq 124 ]; then \
 	    echo "FAIL $$name scheme $$scheme: timed out after $(MODEL_TIMEOUT) s"; status=1; \
 	  elif [ "$$expect" = pass ]; then \

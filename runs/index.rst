@@ -8,7 +8,10 @@ Redwing-AME dispatch engine: runs
 Each run of the flow that decided something is listed below, newest last.
 Timing is at SS with the long-life grade for setup and at FF for hold, from
 the flow's own reports unless the row names a sign-off run. Area is the placed
-cell area without macros, fill and taps.
+cell area without macros, fill and taps. DRC is the count of markers that
+sign-off judged, and the deck ran on a random draw of 66 of the die's 330
+windows only. Markers in the 12 rule classes that stock blocks also break are
+not judged: 39,941 lay there in run 4, and runs 2 and 3 did not record them.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +44,7 @@ cell area without macros, fill and taps.
      - 0
      - +6.9
      - 0
-     - 0
+     - 0 in 66/330 windows
      - 11,164
      - :doc:`run02_first_signoff`
    * - 3
@@ -51,7 +54,7 @@ cell area without macros, fill and taps.
      - 0
      - +9.5
      - 0
-     - 0
+     - 0 in 66/330 windows
      - 10,686
      - :doc:`run03_closure`
    * - 4
@@ -61,7 +64,7 @@ cell area without macros, fill and taps.
      - 0
      - +8.5
      - 0
-     - 0
+     - 0 in 66/330 windows
      - 10,662
      - :doc:`run04_release`
 
