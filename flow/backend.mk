@@ -21,6 +21,7 @@ CHECKS          := $(BUILD)/checks
 BAD             := $(BUILD)/bad_inputs
 FINAL_DEF       := $(BUILD)/8_final.def
 FINAL_GDS       := $(BUILD)/8_final.gds
+ABSTRACT        := $(VIEWS)/ame.lef
 LAYOUT_ENV      := LAYOUT_LEFS="$(KIT_LEFS)"
 
 #---------------------------------------------------------------------------
@@ -97,9 +98,12 @@ doc/ame_layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 
 .PHONY: check-m7 check-clock-layers clock-report vt-share scan-shift backend-checks
 
-check-m7: $(FINAL_GDS)
+# The final stage writes the abstract; OpenROAD reads it back and lists
+# its shapes by layer.
+check-m7: $(FINAL_GDS) $(BUILD)/8_final.odb
 	@mkdir -p $(CHECKS)
-	$(PYTHON_KLAYOUT) scripts/check_m7_tracks.py $(FINAL_GDS) 2>&1 | tee $(CHECKS)/m7_tracks.log
+	$(PYTHON_KLAYOUT) scripts/check_m7_tracks.py $(FINAL_GDS) $(ABSTRACT) 2>&1 | tee $(CHECKS)/m7_tracks.log
+	ABSTRACT_LEF=$(ABSTRACT) $(OPENROAD) scripts/report_abstract.tcl 2>&1 | tee $(CHECKS)/abstract.log
 
 check-clock-layers: $(FINAL_DEF)
 	@mkdir -p $(CHECKS)
@@ -132,14 +136,30 @@ backend-checks: check-m7 check-clock-layers clock-report vt-share scan-shift
 # check. The -bad targets run the check and fail with it; the -fails
 # targets pass only when the check fails there.
 
-BAD_CHECKS      := check-m7 check-clock-layers check-clock-layers-m7 clock-report vt-share scan-shift
+BAD_CHECKS      := check-m7 check-m7-abstract check-m7-abstract-empty check-m7-abstract-cut \
+                   check-clock-layers check-clock-layers-m7 clock-report vt-share scan-shift
 
 .PHONY: $(addsuffix -bad,$(BAD_CHECKS)) $(addsuffix -fails,$(BAD_CHECKS)) bad-inputs-fail
 
-check-m7-bad: $(FINAL_GDS)
+check-m7-bad: $(FINAL_GDS) $(BUILD)/8_final.odb
 	@mkdir -p $(BAD)
 	$(PYTHON_KLAYOUT) tests/cases/plant_m7_shape.py $(FINAL_GDS) $(BAD)/m7_planted.gds
-	$(PYTHON_KLAYOUT) scripts/check_m7_tracks.py $(BAD)/m7_planted.gds
+	$(PYTHON_KLAYOUT) scripts/check_m7_tracks.py $(BAD)/m7_planted.gds $(ABSTRACT)
+
+check-m7-abstract-bad: $(FINAL_GDS) $(BUILD)/8_final.odb
+	@mkdir -p $(BAD)
+	python3 tests/cases/spoil_abstract.py --fault bloat $(ABSTRACT) $(BAD)/ame_m7_bloated.lef
+	$(PYTHON_KLAYOUT) scripts/check_m7_tracks.py $(FINAL_GDS) $(BAD)/ame_m7_bloated.lef
+
+check-m7-abstract-empty-bad: $(FINAL_GDS) $(BUILD)/8_final.odb
+	@mkdir -p $(BAD)
+	python3 tests/cases/spoil_abstract.py --fault drop $(ABSTRACT) $(BAD)/ame_m7_dropped.lef
+	$(PYTHON_KLAYOUT) scripts/check_m7_tracks.py $(FINAL_GDS) $(BAD)/ame_m7_dropped.lef
+
+check-m7-abstract-cut-bad: $(BUILD)/8_final.odb
+	@mkdir -p $(BAD)
+	python3 tests/cases/spoil_abstract.py --fault cut $(ABSTRACT) $(BAD)/ame_cut.lef
+	ABSTRACT_LEF=$(BAD)/ame_cut.lef $(OPENROAD) scripts/report_abstract.tcl
 
 check-clock-layers-bad: $(FINAL_DEF)
 	@mkdir -p $(BAD)
@@ -171,12 +191,15 @@ scan-shift-bad: $(BUILD)/8_final.odb
 
 # A bad input passes only when its check ran and named the planted fault,
 # so that a missing rule, file or tool is not taken for a catch.
-FAULT_check-m7            := on a reserved track
-FAULT_check-clock-layers  := below M5 away from its pins
-FAULT_check-clock-layers-m7 := um above M6
-FAULT_clock-report        := from the mean, 1 over
-FAULT_vt-share            := vt_share: FAIL
-FAULT_scan-shift          := is cut at net
+FAULT_check-m7                := GDS, 1 M7 shapes on a reserved track
+FAULT_check-m7-abstract       := abstract, 1 M7 shapes on a reserved track
+FAULT_check-m7-abstract-empty := has no M7 obstruction or pin
+FAULT_check-m7-abstract-cut   := is discarded due to errors
+FAULT_check-clock-layers      := below M5 away from its pins
+FAULT_check-clock-layers-m7   := um above M6
+FAULT_clock-report            := from the mean, 1 over
+FAULT_vt-share                := vt_share: FAIL
+FAULT_scan-shift              := is cut at net
 
 define must_fail
 $(1)-fails:
