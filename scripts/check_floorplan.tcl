@@ -35,8 +35,8 @@ proc box_um {box} {
 # Settings
 #---------------------------------------------------------------------------
 
-judge [expr {$floorplan_utilization == 0.52}] "starting utilization setting $floorplan_utilization"
-judge [expr {$floorplan_aspect == 1.5}] "outline aspect setting $floorplan_aspect"
+judge [expr {abs($floorplan_die_width / $floorplan_die_height - 1.5) < 0.001}] \
+    "outline setting $floorplan_die_width x $floorplan_die_height um, 3:2 with the long side horizontal"
 judge [expr {$floorplan_bank_channel >= 14.0}] "bank channel setting $floorplan_bank_channel um"
 judge [expr {$floorplan_tap_reach <= 30.0 && $floorplan_tap_distance <= $floorplan_tap_reach}] \
     "tap distance setting $floorplan_tap_distance um within $floorplan_tap_reach um"
@@ -54,11 +54,12 @@ lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
 lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
 set die_width  [expr {$die_ux - $die_lx}]
 set die_height [expr {$die_uy - $die_ly}]
-judge [expr {abs($die_width / $die_height - 1.5) < 0.001}] \
-    [format "die %.3f x %.3f um, 3:2 with the long side horizontal" $die_width $die_height]
+judge [expr {abs($die_width - $floorplan_die_width) < 1e-6 && abs($die_height - $floorplan_die_height) < 1e-6}] \
+    [format "die %.3f x %.3f um, as set" $die_width $die_height]
 
 # Starting utilization: the netlist's cells and macros in the floorplan's
-# DEF, taps aside, over the core
+# DEF, taps aside, over the core. It follows the netlist under the fixed
+# outline and is reported, not judged.
 set area 0.0
 set stream [open $floorplan_def]
 set inside 0
@@ -73,8 +74,7 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 set utilization [expr {$area / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
-judge [expr {abs($utilization - $floorplan_utilization) <= 0.01}] \
-    [format "cells and macros at the floorplan: %.1f%% of the core" [expr {100 * $utilization}]]
+puts [format "     cells and macros at the floorplan: %.1f%% of the core" [expr {100 * $utilization}]]
 
 #---------------------------------------------------------------------------
 # Macros
