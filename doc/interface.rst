@@ -127,8 +127,9 @@ Signal              Dir    Width   Meaning
 The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable and holds them until it sees ``reg_ack`` high. It must then
 drop ``reg_req`` for at least one cycle before the next access. The engine
-raises ``reg_ack`` for exactly one cycle for each access. An access takes about
-ten ``reg_clk`` cycles, because it crosses into the core domain and back.
+raises ``reg_ack`` for exactly one cycle for each access that no reset of the
+register port cuts (section 6). An access takes about ten ``reg_clk`` cycles,
+because it crosses into the core domain and back.
 
 2.6 Clocks, resets and test
 ---------------------------
@@ -402,11 +403,40 @@ atomic cache and host interface), which reset at the same time, because the
 engine can neither tell a header from an argument beat nor trust a tag or a
 slot that the other side still holds after a reset of its own. A register
 access that is pending when the core enters reset waits, with ``reg_ack`` low,
-until the core is out of reset; it then completes.
+until the core is out of reset, and then runs from the start. An access that
+the core had performed before the reset runs a second time if its acknowledge
+had not yet reached the register port.
 
-``reg_rst_n`` resets the register-port domain alone. An access in flight either
-completes whole in the core or not at all, ``reg_ack`` stays low, and the
-requester repeats the access. Core traffic is not affected.
+``reg_rst_n`` resets the register-port domain alone, and core traffic is not
+affected. The reset drops the request of an access in flight, and no
+``reg_ack`` is raised for that access. If the core has already performed the
+access, it has taken effect whole, because the core performs every access in a
+single cycle. If not, the core abandons it when it sees the request fall, so
+that a read returns no data, a write changes no register and a
+``DESC_COMMIT`` still waiting for a receive cycle writes no table entry. The
+request stays low for at least three ``reg_clk`` cycles after the reset (about
+25 ``clk`` cycles), and the core sees it fall within three ``clk`` cycles, so
+the next access is never answered with the acknowledge or read data of the cut
+one.
+
+The outcome of a register access that a reset meets is listed below.
+
+=================================  ======================  ======================  ==========
+Reset, and state of the access     Effect of the access    ``reg_ack``             Requester
+=================================  ======================  ======================  ==========
+``reg_rst_n``, not yet performed   none                    none                    repeats it
+``reg_rst_n``, performed           whole, once             none                    repeats it
+``rst_n``, not yet performed       whole, once             after the core reset    waits
+``rst_n``, performed               whole, once or twice    before or after it      waits
+=================================  ======================  ======================  ==========
+
+The requester cannot tell whether a cut access took effect, and repeats it
+after the reset. The repeat leaves the same state in both cases, because a
+second run of any register write leaves what the first left. The one
+exception is a counter clear, whose repeat also clears the events counted
+between the two writes. The requester may raise ``reg_req`` in the first cycle
+after ``reg_rst_n`` has ended, and the engine passes that first request to the
+core two cycles later than usual.
 
 In the first cycle after a reset ends, the ports of that domain take transfers
 as usual.
