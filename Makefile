@@ -99,7 +99,7 @@ ci-flow: place check-floorplan
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
-# The floorplan check must fail, on each of the three faults planted in a
+# The floorplan check must fail, on each of the four faults planted in a
 # copy of the placed layout
 check-floorplan-fails: $(BUILD)/4_place.odb
 	$(OPENROAD) tests/cases/floorplan_faults.tcl > $(BUILD)/floorplan_faults.log 2>&1
@@ -108,6 +108,10 @@ check-floorplan-fails: $(BUILD)/4_place.odb
 	@for fault in "banks .* face a" "1 missing" "off their edge or layer: 1"; do \
 	    grep -E "^FAIL .*$$fault" $(BUILD)/floorplan_faults.log || \
 	    { echo "check-floorplan: missed the fault '$$fault'"; exit 1; }; done
+	@if PLACED_DEF=$(BUILD)/floorplan_die_fault.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_die_fault.log 2>&1; then \
+	    echo "check-floorplan: passed a die off the set outline"; exit 1; fi
+	@grep -E "^FAIL die .* as set" $(BUILD)/floorplan_die_fault.log || \
+	    { echo "check-floorplan: missed the die off the set outline"; exit 1; }
 
 # Constraints and taps on the placed DEF
 early: $(BUILD)/4_place.odb

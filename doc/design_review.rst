@@ -48,7 +48,7 @@ run by ``make model``.
      - high
      - A 0.096 um blockage on each reserved M7 track left no usable M7 track, and wide straps broke the wide-wire spacing to the chip's wires.
      - Blockage one wire wide (0.032 um) centred on each reserved track; minimum-width M7 straps; no added clock spacing on M7
-     - M7 track check on the GDS (``make check-m7``); global-route overflow and M7 usage in the run records
+     - M7 track check on the GDS and the abstract LEF (``make check-m7``); global-route overflow and M7 usage in the run records
    * - R7
      - high
      - The kit's RAM models OR a write into the old word and drive X without ``ce_in``; a descriptor held on the table's output was replaced by a register read.
@@ -155,3 +155,8 @@ The project's own models and runs found the cases below.
      - The flow's timer gives nets held by ``test_mode``'s case analysis no transition, so three such nets left repair at 138 ps while sign-off timed them.
      - The ECO stage repairs those nets with the port freed, and keeps 5% of each slew limit in hand
      - ``signoff run`` electrical
+   * - P4
+     - high
+     - A register-port reset while a ``DESC_COMMIT`` waited for a receive cycle left the core executing it. The next access was blocked until the commit's grant and then took the commit's acknowledge, so an ``ID`` read returned 0, a ``DESC_DATA0`` write was acknowledged and dropped, and the restaged commit wrote old and new words together.
+     - The core finishes an access only while its synchronized request stands, and abandons one whose request falls first. The register side keeps its request low for three ``reg_clk`` cycles after its reset (interface, section 6)
+     - ``test=reg_reset`` (a commit cut while held notifications back up the receive side, read first and writes first)

@@ -5,8 +5,10 @@
 
 # openroad -exit tests/cases/floorplan_faults.tcl writes
 # $build_dir/floorplan_faults.def from the placed DEF with a bank turned
-# away from its channel, one reserved M7 blockage gone and one receive pin
-# moved to the north edge.
+# away from its channel, one reserved M7 blockage gone, one receive pin
+# moved to the north edge, and $build_dir/floorplan_die_fault.def with the
+# die one 0.54 um step wider than the set outline. The die fault stands in
+# a file of its own because it moves the east edge under every other check.
 
 source flow/settings.tcl
 
@@ -43,3 +45,8 @@ odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer 50000 [expr {$top - 200}] [expr {50000 + $width}] $top
 
 write_def $build_dir/floorplan_faults.def
+
+# Die one step wider than the set outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 540}] [$die yMax]]
+write_def $build_dir/floorplan_die_fault.def
