@@ -172,8 +172,14 @@ ci:
 .PHONY: handoff signoff
 
 HANDOFF         := build/handoff
+PACKAGE         := $(BUILD)/package
+SCAN_CHAINS     := $(PACKAGE)/ame_scan_chains.txt
 
-handoff: views
+$(SCAN_CHAINS): $(BUILD)/8_final.odb flow/scan_chains.tcl constraints/ame_shift.sdc
+	@mkdir -p $(PACKAGE)
+	SCAN_CHAINS=$@ $(LAYOUT) flow/scan_chains.tcl 2>&1 | tee $(PACKAGE)/ame_scan_chains.log
+
+handoff: views $(SCAN_CHAINS)
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/8_final.gds          $(HANDOFF)/ame.gds
 	cp $(BUILD)/views/ame.lef        $(HANDOFF)/ame.lef
@@ -186,6 +192,7 @@ handoff: views
 	cp constraints/ame_func.sdc      $(HANDOFF)/ame_func.sdc
 	cp constraints/ame_shift.sdc     $(HANDOFF)/ame_shift.sdc
 	cp constraints/grade.tcl         $(HANDOFF)/grade.tcl
+	cp $(PACKAGE)/ame_scan_chains.txt $(HANDOFF)/ame_scan_chains.txt
 
 # Every stage from an empty build folder, the sign-off command, then the
 # project's own checks. Every step runs; the target fails if any failed.
