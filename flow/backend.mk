@@ -116,9 +116,10 @@ vt-share: $(FINAL_DEF)
 	@mkdir -p $(CHECKS)
 	LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_ENV) $(LAYOUT) scripts/vt_share.tcl 2>&1 | tee $(CHECKS)/vt_share.log
 
-scan-shift: $(BUILD)/8_final.odb
+# The chain description is tested against the netlist that it describes
+scan-shift: $(BUILD)/8_final.odb $(SCAN_CHAINS)
 	@mkdir -p $(CHECKS)
-	python3 scripts/scan_shift.py $(VIEWS)/ame.v --work $(CHECKS)/scan_shift \
+	python3 scripts/scan_shift.py $(VIEWS)/ame.v --chains $(SCAN_CHAINS) --work $(CHECKS)/scan_shift \
 	    --kit-verilog $(KIT_VERILOG) --lef $(KIT_LEFS) \
 	    --sim '$(NETLIST_SIMULATE)' 2>&1 | tee $(CHECKS)/scan_shift.log
 
@@ -132,7 +133,8 @@ backend-checks: check-m7 check-clock-layers clock-report vt-share scan-shift
 # check. The -bad targets run the check and fail with it; the -fails
 # targets pass only when the check fails there.
 
-BAD_CHECKS      := check-m7 check-clock-layers check-clock-layers-m7 clock-report vt-share scan-shift
+BAD_CHECKS      := check-m7 check-clock-layers check-clock-layers-m7 clock-report vt-share scan-shift \
+                   scan-shift-order
 
 .PHONY: $(addsuffix -bad,$(BAD_CHECKS)) $(addsuffix -fails,$(BAD_CHECKS)) bad-inputs-fail
 
@@ -162,11 +164,18 @@ vt-share-bad: $(FINAL_DEF)
 	python3 tests/cases/plant_slvt.py $(FINAL_DEF) $(BAD)/slvt_planted.def
 	LAYOUT_DEF=$(BAD)/slvt_planted.def $(LAYOUT_ENV) $(LAYOUT) scripts/vt_share.tcl
 
-scan-shift-bad: $(BUILD)/8_final.odb
+scan-shift-bad: $(BUILD)/8_final.odb $(SCAN_CHAINS)
 	@mkdir -p $(BAD)
 	python3 tests/cases/cut_scan_chain.py $(VIEWS)/ame.v $(BAD)/ame_cut_chain.v
-	python3 scripts/scan_shift.py $(BAD)/ame_cut_chain.v --work $(BAD)/scan_shift \
+	python3 scripts/scan_shift.py $(BAD)/ame_cut_chain.v --chains $(SCAN_CHAINS) --work $(BAD)/scan_shift \
 	    --kit-verilog $(KIT_VERILOG) --lef $(KIT_LEFS) \
+	    --sim '$(NETLIST_SIMULATE)'
+
+scan-shift-order-bad: $(BUILD)/8_final.odb $(SCAN_CHAINS)
+	@mkdir -p $(BAD)
+	python3 tests/cases/swap_scan_cells.py $(SCAN_CHAINS) $(BAD)/ame_swapped_chains.txt
+	python3 scripts/scan_shift.py $(VIEWS)/ame.v --chains $(BAD)/ame_swapped_chains.txt \
+	    --work $(BAD)/scan_shift_order --kit-verilog $(KIT_VERILOG) --lef $(KIT_LEFS) \
 	    --sim '$(NETLIST_SIMULATE)'
 
 # A bad input passes only when its check ran and named the planted fault,
@@ -177,6 +186,7 @@ FAULT_check-clock-layers-m7 := um above M6
 FAULT_clock-report        := from the mean, 1 over
 FAULT_vt-share            := vt_share: FAIL
 FAULT_scan-shift          := is cut at net
+FAULT_scan-shift-order    := shifts against the description
 
 define must_fail
 $(1)-fails:
