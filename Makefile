@@ -174,12 +174,35 @@ ci:
 HANDOFF         := build/handoff
 PACKAGE         := $(BUILD)/package
 SCAN_CHAINS     := $(PACKAGE)/ame_scan_chains.txt
+HANDOFF_SDCS    := $(PACKAGE)/ame_func.sdc $(PACKAGE)/ame_shift.sdc
+FINAL_SPEFS     := $(BUILD)/coupled/final/SS.spef $(BUILD)/coupled/final/FF.spef
+SDC_SESSION     := $(OPENROAD) -threads $(THREADS) flow/handoff_sdc.tcl
+SDC_INPUTS      := $(BUILD)/8_final.odb $(BUILD)/8_final.def $(FINAL_SPEFS) constraints/grade.tcl \
+                   flow/handoff_sdc.tcl flow/settings.tcl flow/settings_backend.tcl
+
+# The chip's constraints are the project's with every port delay as a
+# number. The reference register is found as sign-off finds it, in an
+# OpenROAD session of one corner: the layout tool's session resolves the
+# sign-off helper by another branch, which picks other registers in shift
+# mode. The FF session only measures, for the header of the SS one.
+$(PACKAGE)/ame_%_ff.arrivals: constraints/ame_%.sdc $(SDC_INPUTS)
+	@mkdir -p $(PACKAGE)
+	HANDOFF_MODE=$* HANDOFF_CORNER=ff HANDOFF_ARRIVALS=$@ \
+	    $(SDC_SESSION) 2>&1 | tee $(PACKAGE)/ame_$*_ff.log
+
+$(PACKAGE)/ame_%.sdc: constraints/ame_%.sdc $(SDC_INPUTS) $(PACKAGE)/ame_%_ff.arrivals
+	HANDOFF_MODE=$* HANDOFF_CORNER=ss HANDOFF_ARRIVALS=$(PACKAGE)/ame_$*_ss.arrivals \
+	    HANDOFF_OTHER=$(PACKAGE)/ame_$*_ff.arrivals HANDOFF_SDC=$@ \
+	    $(SDC_SESSION) 2>&1 | tee $(PACKAGE)/ame_$*_ss.log
+
+# The FF files are kept, so that a second make finds nothing to redo
+.SECONDARY: $(PACKAGE)/ame_func_ff.arrivals $(PACKAGE)/ame_shift_ff.arrivals
 
 $(SCAN_CHAINS): $(BUILD)/8_final.odb flow/scan_chains.tcl constraints/ame_shift.sdc
 	@mkdir -p $(PACKAGE)
 	SCAN_CHAINS=$@ $(LAYOUT) flow/scan_chains.tcl 2>&1 | tee $(PACKAGE)/ame_scan_chains.log
 
-handoff: views $(SCAN_CHAINS)
+handoff: views $(HANDOFF_SDCS) $(SCAN_CHAINS)
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/8_final.gds          $(HANDOFF)/ame.gds
 	cp $(BUILD)/views/ame.lef        $(HANDOFF)/ame.lef
@@ -189,8 +212,8 @@ handoff: views $(SCAN_CHAINS)
 	cp $(BUILD)/views/ame_ss.spef    $(HANDOFF)/ame.spef
 	cp $(BUILD)/coupled/final/SS.spef $(HANDOFF)/ame_ss.spef
 	cp $(BUILD)/coupled/final/FF.spef $(HANDOFF)/ame_ff.spef
-	cp constraints/ame_func.sdc      $(HANDOFF)/ame_func.sdc
-	cp constraints/ame_shift.sdc     $(HANDOFF)/ame_shift.sdc
+	cp $(PACKAGE)/ame_func.sdc       $(HANDOFF)/ame_func.sdc
+	cp $(PACKAGE)/ame_shift.sdc      $(HANDOFF)/ame_shift.sdc
 	cp constraints/grade.tcl         $(HANDOFF)/grade.tcl
 	cp $(PACKAGE)/ame_scan_chains.txt $(HANDOFF)/ame_scan_chains.txt
 
