@@ -217,6 +217,54 @@ handoff: views $(HANDOFF_SDCS) $(SCAN_CHAINS)
 	cp constraints/grade.tcl         $(HANDOFF)/grade.tcl
 	cp $(PACKAGE)/ame_scan_chains.txt $(HANDOFF)/ame_scan_chains.txt
 
+#---------------------------------------------------------------------------
+# Hand-off constraints check
+#---------------------------------------------------------------------------
+
+.PHONY: check-handoff-sdc check-handoff-sdc-bad check-handoff-sdc-fails
+
+HANDOFF_CHECKS  := $(BUILD)/checks/handoff_sdc
+CHECK_SESSION   := $(OPENROAD) -threads $(THREADS) flow/handoff_sdc_check.tcl
+
+# Each mode at SS, the corner of the numbers: the project's constraints
+# first, then the hand-off file, read from the package alone, must give
+# the same worst slacks within a picosecond.
+check-handoff-sdc: handoff
+	@mkdir -p $(HANDOFF_CHECKS)
+	status=0; for mode in func shift; do \
+	    CHECK_SDC=constraints/ame_$$mode.sdc CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_ss.spef \
+	        CHECK_CORNER=ss CHECK_FIGURES=$(HANDOFF_CHECKS)/project_$$mode.txt \
+	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/project_$$mode.log 2>&1 || status=1; \
+	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/project_$$mode.log; \
+	    CHECK_SDC=$(HANDOFF)/ame_$$mode.sdc CHECK_PACKAGE=$(HANDOFF) CHECK_NETLIST=$(HANDOFF)/ame.v \
+	        CHECK_SPEF=$(HANDOFF)/ame_ss.spef CHECK_CORNER=ss CHECK_FIGURES=$(HANDOFF_CHECKS)/handoff_$$mode.txt \
+	        CHECK_REFERENCE=$(HANDOFF_CHECKS)/project_$$mode.txt \
+	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/handoff_$$mode.log 2>&1 || status=1; \
+	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/handoff_$$mode.log; \
+	done; exit $$status
+
+# A copy of the func file that sources the sign-off helper again and
+# moves its input delays must fail, naming both faults
+check-handoff-sdc-bad: handoff
+	@mkdir -p $(HANDOFF_CHECKS)
+	python3 tests/cases/handoff_sdc_outside.py $(HANDOFF)/ame_func.sdc $(HANDOFF)/grade.tcl $(HANDOFF_CHECKS)/bad_package
+	CHECK_SDC=constraints/ame_func.sdc CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_ss.spef \
+	    CHECK_CORNER=ss CHECK_FIGURES=$(HANDOFF_CHECKS)/bad_project.txt \
+	    $(CHECK_SESSION) > $(HANDOFF_CHECKS)/bad_project.log 2>&1
+	CHECK_SDC=$(HANDOFF_CHECKS)/bad_package/ame_func.sdc CHECK_PACKAGE=$(HANDOFF_CHECKS)/bad_package \
+	    CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_ss.spef CHECK_CORNER=ss \
+	    CHECK_FIGURES=$(HANDOFF_CHECKS)/bad_handoff.txt CHECK_REFERENCE=$(HANDOFF_CHECKS)/bad_project.txt \
+	    $(CHECK_SESSION)
+
+check-handoff-sdc-fails:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@if $(MAKE) --no-print-directory check-handoff-sdc-bad > $(HANDOFF_CHECKS)/bad.log 2>&1; then \
+	    echo "check-handoff-sdc: passed a bad input, see $(HANDOFF_CHECKS)/bad.log"; exit 1; fi
+	@for fault in "outside the package" "input_setup slack .* differs"; do \
+	    grep -E "^handoff_sdc_check: .*$$fault" $(HANDOFF_CHECKS)/bad.log || \
+	    { echo "check-handoff-sdc: missed the fault '$$fault', see $(HANDOFF_CHECKS)/bad.log"; exit 1; }; done
+	@echo "check-handoff-sdc-fails: both planted faults are found, as they must be"
+
 # Every stage from an empty build folder, the sign-off command, then the
 # project's own checks. Every step runs; the target fails if any failed.
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
