@@ -265,6 +265,29 @@ check-handoff-sdc-fails:
 	    { echo "check-handoff-sdc: missed the fault '$$fault', see $(HANDOFF_CHECKS)/bad.log"; exit 1; }; done
 	@echo "check-handoff-sdc-fails: both planted faults are found, as they must be"
 
+#---------------------------------------------------------------------------
+# Release views
+#---------------------------------------------------------------------------
+
+.PHONY: release
+
+# Views that fit the repository are copied to release/; the netlist, GDS
+# and parasitics stay build products, and only their hashes are kept. Each
+# entry is view:target:kept, with the target that makes the view.
+RELEASE         := release
+RELEASE_VIEWS   := ame.lef:final:release ame_ss.lib:views:release ame_ff.lib:views:release \
+                   ame_func.sdc:handoff:release ame_shift.sdc:handoff:release \
+                   grade.tcl:handoff:release ame_scan_chains.txt:handoff:release \
+                   ame.v:final:build ame.gds:gds:build ame.spef:final:build \
+                   ame_ss.spef:views:build ame_ff.spef:views:build
+
+release: handoff
+	@mkdir -p $(RELEASE)
+	for entry in $(filter %:release,$(RELEASE_VIEWS)); do \
+	    cp $(HANDOFF)/$${entry%%:*} $(RELEASE)/; done
+	python3 scripts/release_manifest.py --built $(HANDOFF) --release $(RELEASE) \
+	    $(addprefix --view ,$(RELEASE_VIEWS)) --out $(RELEASE)/manifest.txt
+
 # Every stage from an empty build folder, the sign-off command, then the
 # project's own checks. Every step runs; the target fails if any failed.
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
