@@ -95,3 +95,38 @@ reason = "registers are 32 bits wide at byte addresses, and the specification ig
 what   = "constant_output"
 names  = ["host_ntf_data[19]", "host_ntf_data[20]", "host_ntf_data[21]", "host_ntf_data[22]", "host_ntf_data[23]"]
 reason = "notification bits 23:19 hold no field and are zero by the specification"
+
+#---------------------------------------------------------------------------
+# Hand-off views
+#---------------------------------------------------------------------------
+
+# The views committed under release/ must equal those that make handoff
+# has just built. The netlist, GDS and parasitics are not committed; the
+# manifest holds their hashes.
+[[rebuilt]]
+committed = "release/ame.lef"
+built     = "build/handoff/ame.lef"
+
+[[rebuilt]]
+committed = "release/ame_ss.lib"
+built     = "build/handoff/ame_ss.lib"
+
+[[rebuilt]]
+committed = "release/ame_ff.lib"
+built     = "build/handoff/ame_ff.lib"
+
+[[rebuilt]]
+committed = "release/ame_func.sdc"
+built     = "build/handoff/ame_func.sdc"
+
+[[rebuilt]]
+committed = "release/ame_shift.sdc"
+built     = "build/handoff/ame_shift.sdc"
+
+[[rebuilt]]
+committed = "release/grade.tcl"
+built     = "build/handoff/grade.tcl"
+
+[[rebuilt]]
+committed = "release/ame_scan_chains.txt"
+built     = "build/handoff/ame_scan_chains.txt"
