@@ -176,8 +176,37 @@ ci:
 .PHONY: handoff signoff
 
 HANDOFF         := build/handoff
+PACKAGE         := $(BUILD)/package
+SCAN_CHAINS     := $(PACKAGE)/ame_scan_chains.txt
+HANDOFF_SDCS    := $(PACKAGE)/ame_func.sdc $(PACKAGE)/ame_shift.sdc
+FINAL_SPEFS     := $(BUILD)/coupled/final/SS.spef $(BUILD)/coupled/final/FF.spef
+SDC_SESSION     := $(OPENROAD) -threads $(THREADS) flow/handoff_sdc.tcl
+SDC_INPUTS      := $(BUILD)/8_final.odb $(BUILD)/8_final.def $(FINAL_SPEFS) constraints/grade.tcl \
+                   flow/handoff_sdc.tcl flow/settings.tcl flow/settings_backend.tcl
 
-handoff: views
+# The chip's constraints are the project's with every port delay as a
+# number. The reference register is found as sign-off finds it, in an
+# OpenROAD session of one corner: the layout tool's session resolves the
+# sign-off helper by another branch, which picks other registers in shift
+# mode. The FF session only measures, for the header of the SS one.
+$(PACKAGE)/ame_%_ff.arrivals: constraints/ame_%.sdc $(SDC_INPUTS)
+	@mkdir -p $(PACKAGE)
+	HANDOFF_MODE=$* HANDOFF_CORNER=ff HANDOFF_ARRIVALS=$@ \
+	    $(SDC_SESSION) 2>&1 | tee $(PACKAGE)/ame_$*_ff.log
+
+$(PACKAGE)/ame_%.sdc: constraints/ame_%.sdc $(SDC_INPUTS) $(PACKAGE)/ame_%_ff.arrivals
+	HANDOFF_MODE=$* HANDOFF_CORNER=ss HANDOFF_ARRIVALS=$(PACKAGE)/ame_$*_ss.arrivals \
+	    HANDOFF_OTHER=$(PACKAGE)/ame_$*_ff.arrivals HANDOFF_SDC=$@ \
+	    $(SDC_SESSION) 2>&1 | tee $(PACKAGE)/ame_$*_ss.log
+
+# The FF files are kept, so that a second make finds nothing to redo
+.SECONDARY: $(PACKAGE)/ame_func_ff.arrivals $(PACKAGE)/ame_shift_ff.arrivals
+
+$(SCAN_CHAINS): $(BUILD)/8_final.odb flow/scan_chains.tcl constraints/ame_shift.sdc
+	@mkdir -p $(PACKAGE)
+	SCAN_CHAINS=$@ $(LAYOUT) flow/scan_chains.tcl 2>&1 | tee $(PACKAGE)/ame_scan_chains.log
+
+handoff: views $(HANDOFF_SDCS) $(SCAN_CHAINS)
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/8_final.gds          $(HANDOFF)/ame.gds
 	cp $(BUILD)/views/ame.lef        $(HANDOFF)/ame.lef
@@ -187,9 +216,81 @@ handoff: views
 	cp $(BUILD)/views/ame_ss.spef    $(HANDOFF)/ame.spef
 	cp $(BUILD)/coupled/final/SS.spef $(HANDOFF)/ame_ss.spef
 	cp $(BUILD)/coupled/final/FF.spef $(HANDOFF)/ame_ff.spef
-	cp constraints/ame_func.sdc      $(HANDOFF)/ame_func.sdc
-	cp constraints/ame_shift.sdc     $(HANDOFF)/ame_shift.sdc
+	cp $(PACKAGE)/ame_func.sdc       $(HANDOFF)/ame_func.sdc
+	cp $(PACKAGE)/ame_shift.sdc      $(HANDOFF)/ame_shift.sdc
 	cp constraints/grade.tcl         $(HANDOFF)/grade.tcl
+	cp $(PACKAGE)/ame_scan_chains.txt $(HANDOFF)/ame_scan_chains.txt
+
+#---------------------------------------------------------------------------
+# Hand-off constraints check
+#---------------------------------------------------------------------------
+
+.PHONY: check-handoff-sdc check-handoff-sdc-bad check-handoff-sdc-fails
+
+HANDOFF_CHECKS  := $(BUILD)/checks/handoff_sdc
+CHECK_SESSION   := $(OPENROAD) -threads $(THREADS) flow/handoff_sdc_check.tcl
+
+# Each mode at SS, the corner of the numbers: the project's constraints
+# first, then the hand-off file, read from the package alone, must give
+# the same worst slacks within a picosecond.
+check-handoff-sdc: handoff
+	@mkdir -p $(HANDOFF_CHECKS)
+	status=0; for mode in func shift; do \
+	    CHECK_SDC=constraints/ame_$$mode.sdc CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_ss.spef \
+	        CHECK_CORNER=ss CHECK_FIGURES=$(HANDOFF_CHECKS)/project_$$mode.txt \
+	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/project_$$mode.log 2>&1 || status=1; \
+	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/project_$$mode.log; \
+	    CHECK_SDC=$(HANDOFF)/ame_$$mode.sdc CHECK_PACKAGE=$(HANDOFF) CHECK_NETLIST=$(HANDOFF)/ame.v \
+	        CHECK_SPEF=$(HANDOFF)/ame_ss.spef CHECK_CORNER=ss CHECK_FIGURES=$(HANDOFF_CHECKS)/handoff_$$mode.txt \
+	        CHECK_REFERENCE=$(HANDOFF_CHECKS)/project_$$mode.txt \
+	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/handoff_$$mode.log 2>&1 || status=1; \
+	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/handoff_$$mode.log; \
+	done; exit $$status
+
+# A copy of the func file that sources the sign-off helper again and
+# moves its input delays must fail, naming both faults
+check-handoff-sdc-bad: handoff
+	@mkdir -p $(HANDOFF_CHECKS)
+	python3 tests/cases/handoff_sdc_outside.py $(HANDOFF)/ame_func.sdc $(HANDOFF)/grade.tcl $(HANDOFF_CHECKS)/bad_package
+	CHECK_SDC=constraints/ame_func.sdc CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_ss.spef \
+	    CHECK_CORNER=ss CHECK_FIGURES=$(HANDOFF_CHECKS)/bad_project.txt \
+	    $(CHECK_SESSION) > $(HANDOFF_CHECKS)/bad_project.log 2>&1
+	CHECK_SDC=$(HANDOFF_CHECKS)/bad_package/ame_func.sdc CHECK_PACKAGE=$(HANDOFF_CHECKS)/bad_package \
+	    CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_ss.spef CHECK_CORNER=ss \
+	    CHECK_FIGURES=$(HANDOFF_CHECKS)/bad_handoff.txt CHECK_REFERENCE=$(HANDOFF_CHECKS)/bad_project.txt \
+	    $(CHECK_SESSION)
+
+check-handoff-sdc-fails:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@if $(MAKE) --no-print-directory check-handoff-sdc-bad > $(HANDOFF_CHECKS)/bad.log 2>&1; then \
+	    echo "check-handoff-sdc: passed a bad input, see $(HANDOFF_CHECKS)/bad.log"; exit 1; fi
+	@for fault in "outside the package" "input_setup slack .* differs"; do \
+	    grep -E "^handoff_sdc_check: .*$$fault" $(HANDOFF_CHECKS)/bad.log || \
+	    { echo "check-handoff-sdc: missed the fault '$$fault', see $(HANDOFF_CHECKS)/bad.log"; exit 1; }; done
+	@echo "check-handoff-sdc-fails: both planted faults are found, as they must be"
+
+#---------------------------------------------------------------------------
+# Release views
+#---------------------------------------------------------------------------
+
+.PHONY: release
+
+# Views that fit the repository are copied to release/; the netlist, GDS
+# and parasitics stay build products, and only their hashes are kept. Each
+# entry is view:target:kept, with the target that makes the view.
+RELEASE         := release
+RELEASE_VIEWS   := ame.lef:final:release ame_ss.lib:views:release ame_ff.lib:views:release \
+                   ame_func.sdc:handoff:release ame_shift.sdc:handoff:release \
+                   grade.tcl:handoff:release ame_scan_chains.txt:handoff:release \
+                   ame.v:final:build ame.gds:gds:build ame.spef:final:build \
+                   ame_ss.spef:views:build ame_ff.spef:views:build
+
+release: handoff
+	@mkdir -p $(RELEASE)
+	for entry in $(filter %:release,$(RELEASE_VIEWS)); do \
+	    cp $(HANDOFF)/$${entry%%:*} $(RELEASE)/; done
+	python3 scripts/release_manifest.py --built $(HANDOFF) --release $(RELEASE) \
+	    $(addprefix --view ,$(RELEASE_VIEWS)) --out $(RELEASE)/manifest.txt
 
 # Every stage from an empty build folder, the sign-off command, then the
 # project's own checks. Every step runs; the target fails if any failed.
