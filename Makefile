@@ -178,7 +178,8 @@ ci:
 HANDOFF         := build/handoff
 PACKAGE         := $(BUILD)/package
 SCAN_CHAINS     := $(PACKAGE)/ame_scan_chains.txt
-HANDOFF_SDCS    := $(PACKAGE)/ame_func.sdc $(PACKAGE)/ame_shift.sdc
+HANDOFF_SDCS    := $(PACKAGE)/ame_func.sdc $(PACKAGE)/ame_shift.sdc \
+                   $(PACKAGE)/ame_func_ff.sdc $(PACKAGE)/ame_shift_ff.sdc
 FINAL_SPEFS     := $(BUILD)/coupled/final/SS.spef $(BUILD)/coupled/final/FF.spef
 SDC_SESSION     := $(OPENROAD) -threads $(THREADS) flow/handoff_sdc.tcl
 SDC_INPUTS      := $(BUILD)/8_final.odb $(BUILD)/8_final.def $(FINAL_SPEFS) constraints/grade.tcl \
@@ -202,6 +203,14 @@ $(PACKAGE)/ame_%.sdc: constraints/ame_%.sdc $(SDC_INPUTS) $(PACKAGE)/ame_%_ff.ar
 # The FF files are kept, so that a second make finds nothing to redo
 .SECONDARY: $(PACKAGE)/ame_func_ff.arrivals $(PACKAGE)/ame_shift_ff.arrivals
 
+# The same constraints counted from the FF arrivals, for hold at FF: with
+# the SS numbers there, outputs read hold misses of about 60 ps that the
+# block does not have, and inputs hide part of their hold loss.
+$(PACKAGE)/ame_%_ff.sdc: constraints/ame_%.sdc $(SDC_INPUTS) $(PACKAGE)/ame_%.sdc
+	HANDOFF_MODE=$* HANDOFF_CORNER=ff HANDOFF_ARRIVALS=$(PACKAGE)/ame_$*_ff_sdc.arrivals \
+	    HANDOFF_OTHER=$(PACKAGE)/ame_$*_ss.arrivals HANDOFF_SDC=$@ \
+	    $(SDC_SESSION) 2>&1 | tee $(PACKAGE)/ame_$*_ff_sdc.log
+
 $(SCAN_CHAINS): $(BUILD)/8_final.odb flow/scan_chains.tcl constraints/ame_shift.sdc
 	@mkdir -p $(PACKAGE)
 	SCAN_CHAINS=$@ $(LAYOUT) flow/scan_chains.tcl 2>&1 | tee $(PACKAGE)/ame_scan_chains.log
@@ -218,6 +227,8 @@ handoff: views $(HANDOFF_SDCS) $(SCAN_CHAINS)
 	cp $(BUILD)/coupled/final/FF.spef $(HANDOFF)/ame_ff.spef
 	cp $(PACKAGE)/ame_func.sdc       $(HANDOFF)/ame_func.sdc
 	cp $(PACKAGE)/ame_shift.sdc      $(HANDOFF)/ame_shift.sdc
+	cp $(PACKAGE)/ame_func_ff.sdc    $(HANDOFF)/ame_func_ff.sdc
+	cp $(PACKAGE)/ame_shift_ff.sdc   $(HANDOFF)/ame_shift_ff.sdc
 	cp constraints/grade.tcl         $(HANDOFF)/grade.tcl
 	cp $(PACKAGE)/ame_scan_chains.txt $(HANDOFF)/ame_scan_chains.txt
 
@@ -230,21 +241,23 @@ handoff: views $(HANDOFF_SDCS) $(SCAN_CHAINS)
 HANDOFF_CHECKS  := $(BUILD)/checks/handoff_sdc
 CHECK_SESSION   := $(OPENROAD) -threads $(THREADS) flow/handoff_sdc_check.tcl
 
-# Each mode at SS, the corner of the numbers: the project's constraints
-# first, then the hand-off file, read from the package alone, must give
-# the same worst slacks within a picosecond.
+# Each mode at SS and FF, with the file of that corner's numbers: the
+# project's constraints first, then the hand-off file, read from the
+# package alone, must give the same worst slacks within a picosecond.
 check-handoff-sdc: handoff
 	@mkdir -p $(HANDOFF_CHECKS)
-	status=0; for mode in func shift; do \
-	    CHECK_SDC=constraints/ame_$$mode.sdc CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_ss.spef \
-	        CHECK_CORNER=ss CHECK_FIGURES=$(HANDOFF_CHECKS)/project_$$mode.txt \
-	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/project_$$mode.log 2>&1 || status=1; \
-	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/project_$$mode.log; \
-	    CHECK_SDC=$(HANDOFF)/ame_$$mode.sdc CHECK_PACKAGE=$(HANDOFF) CHECK_NETLIST=$(HANDOFF)/ame.v \
-	        CHECK_SPEF=$(HANDOFF)/ame_ss.spef CHECK_CORNER=ss CHECK_FIGURES=$(HANDOFF_CHECKS)/handoff_$$mode.txt \
-	        CHECK_REFERENCE=$(HANDOFF_CHECKS)/project_$$mode.txt \
-	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/handoff_$$mode.log 2>&1 || status=1; \
-	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/handoff_$$mode.log; \
+	status=0; for run in func:ss:ame_func func:ff:ame_func_ff shift:ss:ame_shift shift:ff:ame_shift_ff; do \
+	    mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; view=$${rest#*:}; \
+	    CHECK_SDC=constraints/ame_$$mode.sdc CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_$$corner.spef \
+	        CHECK_CORNER=$$corner CHECK_FIGURES=$(HANDOFF_CHECKS)/project_$${mode}_$$corner.txt \
+	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/project_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/project_$${mode}_$$corner.log; \
+	    CHECK_SDC=$(HANDOFF)/$$view.sdc CHECK_PACKAGE=$(HANDOFF) CHECK_NETLIST=$(HANDOFF)/ame.v \
+	        CHECK_SPEF=$(HANDOFF)/ame_$$corner.spef CHECK_CORNER=$$corner \
+	        CHECK_FIGURES=$(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.txt \
+	        CHECK_REFERENCE=$(HANDOFF_CHECKS)/project_$${mode}_$$corner.txt \
+	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.log; \
 	done; exit $$status
 
 # A copy of the func file that sources the sign-off helper again and
@@ -281,6 +294,7 @@ check-handoff-sdc-fails:
 RELEASE         := release
 RELEASE_VIEWS   := ame.lef:final:release ame_ss.lib:views:release ame_ff.lib:views:release \
                    ame_func.sdc:handoff:release ame_shift.sdc:handoff:release \
+                   ame_func_ff.sdc:handoff:release ame_shift_ff.sdc:handoff:release \
                    grade.tcl:handoff:release ame_scan_chains.txt:handoff:release \
                    ame.v:final:build ame.gds:gds:build ame.spef:final:build \
                    ame_ss.spef:views:build ame_ff.spef:views:build

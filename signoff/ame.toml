@@ -124,6 +124,14 @@ committed = "release/ame_shift.sdc"
 built     = "build/handoff/ame_shift.sdc"
 
 [[rebuilt]]
+committed = "release/ame_func_ff.sdc"
+built     = "build/handoff/ame_func_ff.sdc"
+
+[[rebuilt]]
+committed = "release/ame_shift_ff.sdc"
+built     = "build/handoff/ame_shift_ff.sdc"
+
+[[rebuilt]]
 committed = "release/grade.tcl"
 built     = "build/handoff/grade.tcl"
 
