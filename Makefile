@@ -323,6 +323,7 @@ signoff:
 	run sign-off          signoff run signoff/ame.toml -j $(THREADS) $(SIGNOFF_FLAGS); \
 	run backend-checks    $(MAKE) --no-print-directory -k backend-checks; \
 	run coupled-timing    $(MAKE) --no-print-directory coupled-timing; \
+	run handoff-sdc       $(MAKE) --no-print-directory check-handoff-sdc; \
 	run reset-x           $(MAKE) --no-print-directory reset-x; \
 	run bench-depth24     $(MAKE) --no-print-directory bench-depth24; \
 	exit $$status
