@@ -354,6 +354,7 @@ doc/ame_placed.png: $(BUILD)/4_place.odb
 -include model/model.mk
 include tb/tb.mk
 -include scripts/coupling.mk
+-include scripts/records.mk
 
 #---------------------------------------------------------------------------
 # Clean
