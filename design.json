@@ -58,6 +58,7 @@
   "files": [
    "model/ame_model.sv",
    "tb/ame_tb_pkg.sv",
+   "tb/ame_covers.sv",
    "tb/ame_tb.sv"
   ],
   "inc": [],
