@@ -160,6 +160,7 @@ ci:
 	    tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL'; \
 	}; \
 	step function           partial build/signoff_ci --only lock,design,bench,coverage,mutants; \
+	step bench-covers       $(MAKE) --no-print-directory bench; \
 	step flow               $(MAKE) --no-print-directory ci-flow; \
 	step check-placed       $(MAKE) --no-print-directory check-placed; \
 	step check-placed-fails $(MAKE) --no-print-directory check-placed-fails; \

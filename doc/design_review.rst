@@ -8,7 +8,12 @@ Redwing-AME dispatch engine: design review
 The findings below were made on the plan, against the requirements, before
 design work. Each is listed with its failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``); models are
-run by ``make model``.
+run by ``make model``. A cover named beside a run is a bound cover property
+(tb/ame_covers.sv) that the run must hit, at least once or as often as the
+row says, or the run fails. The covers are judged in the project's own bench
+runs (``make bench``, which CI runs, and ``make bench-four-state``). The
+sign-off command's bench may not bind into the design and its mutant runs read
+a flattened netlist, so it judges no cover.
 
 .. list-table::
    :header-rows: 1
@@ -23,12 +28,12 @@ run by ``make model``.
      - high
      - A one-hot free pick made from registered valid bits gave two RMWs in consecutive cycles the same entry, so the second overwrote the first's address and a later handler to that word was not held.
      - ``cand`` and ``alt`` (specification 4.2): the decision selects between two registered free entries, and address and valid go to one entry
-     - pipeline model, scheme 1 fails and the chosen rules pass; ``test=hazard``, ``test=counterexamples``
+     - pipeline model, scheme 1 fails and the chosen rules pass; ``test=hazard`` (covers ``back_to_back_allocate``, ``alt_from_release``), ``test=counterexamples`` (``back_to_back_allocate``, at least 4)
    * - R2
      - high
      - At full load the read that reuses a just-released entry and that entry's own write-back met at the port; the read slipped and the rate fell to 2.03 cycles.
      - One-entry write-back buffer that yields to a read of another word; its address is a term of the match
-     - ``test=workload`` (FIGURE ``atomic_cycles_per_op``); pipeline model, scheme 3 fails without the compare
+     - ``test=hazard`` (covers ``writeback_match_hold``, ``writeback_yield``), ``test=counterexamples`` (``writeback_match_hold``, at least 12); ``test=workload`` gives the rate (FIGURE ``atomic_cycles_per_op``) but does not reach the match; pipeline model, scheme 3 fails without the compare
    * - R3
      - medium
      - At a true 64-cycle cache latency 32 entries give 2.06 cycles an atomic and 24 give 2.75, so the customer's figures hold only for the occupancy.
@@ -38,7 +43,7 @@ run by ``make model``.
      - high
      - Under a long ``reply_tready`` stall the reply places filled, and a completing atomic had no place for its reply.
      - Reply credits taken at SB, returned when a reply leaves the output register
-     - ``test=reply``
+     - ``test=reply`` (cover ``credit_hold``)
    * - R5
      - medium
      - A single-port queue macro that holds replies spends a write and a read on each new reply, so the stream idles half the time and the backlog only grows.
@@ -104,12 +109,12 @@ directed test on the design as it stands.
      - high
      - A fetch-add released its entry at the end of its response's cycle, but its write-back entered the buffer only a cycle later; a second fetch-add to the word passed in between and read the old value.
      - The entry released at the last edge stays in the match for one more cycle (specification 4.3)
-     - ``test=hazard``; pipeline model, scheme 2 fails without the term
+     - ``test=hazard`` (cover ``released_last_match``), ``test=counterexamples`` (at least 8); pipeline model, scheme 2 fails without the term
    * - S2
      - high
      - Two RMWs in consecutive cycles after a hold took candidates from stale state, so one address went into the other's entry, or both got the same tag.
      - ``alt`` excludes ``cand``; the address is written only into ``cand``, a free entry
-     - ``test=hazard``, ``test=counterexamples``; pipeline model, scheme 4 fails
+     - ``test=hazard`` (covers ``held_after_allocate``, ``back_to_back_after_hold``), ``test=counterexamples`` (``held_after_allocate``, at least 2); pipeline model, scheme 4 fails
    * - S3
      - medium
      - The block's extraction sees the reserved M7 tracks empty, so the chip's bus wires 32 nm from every block M7 wire are missing from setup, hold, slew and the hand-off views.
@@ -119,12 +124,12 @@ directed test on the design as it stands.
      - high
      - A host or put handler was dispatched before its last argument beat, so a pause on the receive stream let the host read stale arguments.
      - A put or host handler leaves DS only when its last beat is being written, an atomic once its operands are captured
-     - ``test=slots`` (receive gaps between argument beats)
+     - ``test=slots`` (receive gaps between argument beats, cover ``late_beat_ds_hold``)
    * - S5
      - high
      - Replies stored in the queue macro waited without limit behind new replies that went straight to the prefetch.
      - A new reply passes a non-empty macro only in a cycle that also reads the oldest stored reply, so a stored reply has at most about twice the 67 credits in replies ahead of it (specification 5)
-     - ``test=reply`` (every reply within 134 cycles of ``reply_tready``, oldest reported)
+     - ``test=reply`` (every reply within 134 cycles of ``reply_tready`` in its backed-up phase, oldest reported; cover ``stored_reply_age``, a stored reply 66 or more cycles old)
 
 3. Findings during the work
 ===========================
@@ -159,4 +164,4 @@ The project's own models and runs found the cases below.
      - high
      - A register-port reset while a ``DESC_COMMIT`` waited for a receive cycle left the core executing it. The next access was blocked until the commit's grant and then took the commit's acknowledge, so an ``ID`` read returned 0, a ``DESC_DATA0`` write was acknowledged and dropped, and the restaged commit wrote old and new words together.
      - The core finishes an access only while its synchronized request stands, and abandons one whose request falls first. The register side keeps its request low for three ``reg_clk`` cycles after its reset (interface, section 6)
-     - ``test=reg_reset`` (a commit cut while held notifications back up the receive side, read first and writes first)
+     - ``test=reg_reset`` (a commit cut while held notifications back up the receive side, read first and writes first; cover ``reg_reset_in_access``)

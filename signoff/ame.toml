@@ -42,6 +42,22 @@ name  = "fakeram7_64x256"
 model = ["model/sram/fakeram7_64x256.v"]
 
 #---------------------------------------------------------------------------
+# Bound checkers
+#---------------------------------------------------------------------------
+
+# The clock-gate checkers and the hazard covers bind into the design, which
+# the main bench may not do, so they run as a bench of their own. Its runs
+# are those that must reach a cover. The mutant runs read a flattened
+# netlist, where only the checker on the gate cells binds, so the covers
+# are judged there only where they are bound.
+[[extra_bench]]
+top       = "ame_tb"
+files     = ["model/ame_model.sv", "tb/ame_tb_pkg.sv", "tb/ame_gate_checker.sv",
+             "tb/ame_covers.sv", "tb/ame_binds.sv", "tb/ame_tb.sv"]
+plusargs  = ["+test=hazard", "+test=counterexamples", "+test=reply", "+test=slots", "+test=reg_reset"]
+timescale = "1ns/1ps"
+
+#---------------------------------------------------------------------------
 # Scan
 #---------------------------------------------------------------------------
 
