@@ -239,9 +239,11 @@ estimate, and the grade adds a 10% derate on the macros.
 ============
 
 The outline is a 3:2 rectangle, long side horizontal, sized for 52% utilization
-of cells and macros at the floorplan. The macros take 8,578 um2. With the plan's
-estimate of 7,000 um2 of cells the core is about 212 x 141 um; the flow sets it
-from the synthesized netlist's area.
+of cells and macros at the floorplan. The macros take 8,578 um2. It was sized at
+the RTL freeze from the frozen netlist's 7,187 um2 of cells, to 218.7 x 145.8 um
+(31,886 um2), and has been fixed since. The flow takes it as a setting, so a
+later RTL fix cannot move the die, and the floorplan log reports the
+utilization that the current netlist gives.
 
 The argument banks stand in a row along the south edge as four back-to-back
 pairs, mirrored so that each pair's pins face a shared channel of at least
@@ -348,7 +350,9 @@ and reply streams, 611 ps on the atomic-cache port and 551 ps on the host ports,
 before the 1.11 cell derate. The register port's 5 ns leaves 4.965 ns of its
 10 ns period.
 
-The core is sized as (macro area + cell area) / 0.52 at an aspect of 3:2.
+The core was sized at the RTL freeze as (macro area + cell area) / 0.52 at an
+aspect of 3:2, and the die is that core with a 2.16 um margin, rounded to the
+0.54 um grid.
 
 The static-drop limit of 3% is 18.9 mV at SS (0.63 V) and 21 mV at TT (0.7 V),
 the corner at which the sign-off computes power.

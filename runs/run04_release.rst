@@ -116,7 +116,14 @@ behind that gate then load at the falling edge, from data that is already
 stable for the next rising edge, and no logic reads the entry in the cycle
 in which it is written. In the bench's zero-delay simulation the mutant
 therefore behaves exactly as the design, and no test at the ports can tell
-them apart. It is listed here as a weakness of the draw, not of the bench.
+them apart.
+
+This record first called the survivor a weakness of the draw. It was a
+weakness of the bench: a checker on each clock gate, which requires the
+gated clock to rise only with its clock and to stay low while the clock is
+low, tells the mutant from the design at once, and the same fault on any
+other gate whose registers are not read in the cycle they are written would
+have survived too. The checker was added after this run (run 5).
 
 The limits of the coupled
 timing check (runs/coupled_timing.rst, section 7) still apply: a fixed
