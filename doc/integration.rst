@@ -2,88 +2,238 @@
 Redwing-AME dispatch engine: integration notes
 ==========================================================
 
-1. Views
+1. Block
 ========
 
-The block is handed to the chip as the views below, built by ``make gds
-views handoff`` into build/handoff/.
+``ame`` is a flat hard block of 218.7 x 145.8 um (3:2, long side horizontal) on
+ASAP7, with ten fake RAM macros inside it, timed at 850 MHz (``clk``, 1.176 ns)
+under the long-life grade of the specification (section 8). It is released as
+version 1.0 from commit 41fd875 (run 6, the release run). Every figure below comes from
+that run unless another source is named. Figures that depend on the fake RAMs'
+typical-only timing views are estimates.
 
-=======================  ==========================================================
-View                     Content
-=======================  ==========================================================
-``ame.gds``              layout, with the kit's cells and the fake RAMs' abstracts
-``ame.lef``              abstract: outline, pins on their edges, obstructions
-``ame_ss.lib``           timing model at SS (0.63 V, 100 C) with the grade applied
-``ame_ff.lib``           timing model at FF, for hold
-``ame.v``                gate netlist with scan and the clock tree
-``ame.spef``             parasitics of the routed block alone
-``ame_ss.spef``          the same with the chip's bus wires on the reserved M7
-                         tracks, coupling to them doubled (SS, setup)
-``ame_ff.spef``          the same with that coupling left out (FF, hold)
-``ame_func.sdc``         functional-mode constraints of the block
-``ame_shift.sdc``        scan-shift constraints of the block
-``grade.tcl``            the long-life grade set-up, sourced after the clocks
-=======================  ==========================================================
+2. Views
+========
 
-The chip applies ``grade.tcl`` in its own timing sessions so that the block's
-derates (section 8 of the specification) hold at the chip level too. The
-Liberty models are written one corner per session, from constraints without
-the driving-cell lines, so that the FF model carries the fast clock-to-output
-and hides no hold miss at the chip. Both models and the two corner SPEFs
-are made with the chip's bus wires in place (section 3).
+The views are built by ``make handoff`` into build/handoff/. Those that fit a
+repository are committed in release/, whose manifest (release/MANIFEST.rst,
+written by ``make release``) gives each view's size, SHA-256 and the target
+that builds it. The GDS, the netlist and the parasitics stay build products,
+and the manifest holds their hashes. Sign-off proves every committed view
+equal to the one that it has just built. The views are listed below.
 
-2. Pins and edges
-=================
+=======================  =============  ===================================================
+View                     In release/    Content
+=======================  =============  ===================================================
+``ame.lef``              yes            abstract: outline, pins, obstructions (section 5)
+``ame_ss.lib``           yes            timing model at SS (0.63 V, 100 C) with the grade
+``ame_ff.lib``           yes            timing model at FF, for hold
+``ame_func.sdc``         yes            functional mode, standing alone (section 8)
+``ame_shift.sdc``        yes            scan shift mode, standing alone
+``grade.tcl``            yes            the long-life grade, sourced after the clocks
+``ame_func_ff.sdc``      yes            functional mode with the FF numbers, for hold
+``ame_shift_ff.sdc``     yes            scan shift mode with the FF numbers, for hold
+``ame_scan_chains.txt``  yes            scan chains: ports, clock, length, order, polarity
+``ame.gds``              hash only      layout, with the kit's cells and the RAMs' abstracts
+``ame.v``                hash only      gate netlist with scan and the clock tree
+``ame.spef``             hash only      parasitics of the routed block alone
+``ame_ss.spef``          hash only      with a chip wire on every reserved M7 track,
+                                        its coupling doubled (SS, setup)
+``ame_ff.spef``          hash only      with that coupling left out (FF, hold)
+=======================  =============  ===================================================
 
-The pins stand on the edges of their neighbours: the receive stream on the
-west, the reply stream on the east, the atomic-cache and host ports on the
-north, and the register port, scan, clocks and resets on the south. The
-supply pins ``VDD`` and ``VSS`` are straps on M9. The block uses no routing
-above M7, and M8 and M9 carry its grid only.
+Each Liberty model is written in a session that holds its corner alone, from
+constraints without the driving-cell lines, so the FF model carries the fast
+clock-to-output and hides no hold miss at the chip. Both models are timed on
+the parasitics with the chip's bus wires in place (section 5).
 
-3. Reserved M7 tracks
-=====================
+3. Pins
+=======
 
-Every third M7 track, starting at x = 0.016 um from the block's origin and
-repeating every 0.192 um, is left empty over the whole height of the block for
-the chip's transmit-to-receive buses. The two tracks between stay in use by the
-block at minimum spacing, so every block M7 wire has a bus wire 32 nm away.
-Clock trunks keep off M7. The block was repaired against an extraction with a
-wire on every reserved track, its coupling doubled at SS and dropped at FF,
-and the project's coupled timing check (``make coupled-timing``,
-runs/coupled_timing.rst) passes setup, hold and slew with those wires
-grounded and switching (run 4). The chip's sign-off must still extract the
-block with its real buses in place.
+Every signal pin sits on the edge that faces its neighbour, on M5 (north and
+south edges) or M6 (west and east edges). Budgets are external delays at SS,
+counted from the mean clock arrival at the block's port registers (section 8).
+The pins are listed below by interface.
+
+==========================  ====  =====  =====  =====  ======================
+Pins                        Dir   Width  Edge   Layer  Budget
+==========================  ====  =====  =====  =====  ======================
+``rx_tvalid``               in    1      west   M6     470 ps, ``clk``
+``rx_tready``               out   1      west   M6     470 ps, ``clk``
+``rx_tdata``                in    256    west   M6     470 ps, ``clk``
+``rx_tlast``                in    1      west   M6     470 ps, ``clk``
+``reply_tvalid``            out   1      east   M6     470 ps, ``clk``
+``reply_tready``            in    1      east   M6     470 ps, ``clk``
+``reply_tdata``             out   256    east   M6     470 ps, ``clk``
+``ac_req_valid``            out   1      north  M5     530 ps, ``clk``
+``ac_req_ready``            in    1      north  M5     530 ps, ``clk``
+``ac_req_write``            out   1      north  M5     530 ps, ``clk``
+``ac_req_addr``             out   49     north  M5     530 ps, ``clk``
+``ac_req_data``             out   64     north  M5     530 ps, ``clk``
+``ac_req_tag``              out   5      north  M5     530 ps, ``clk``
+``ac_rsp_valid``            in    1      north  M5     530 ps, ``clk``
+``ac_rsp_ready``            out   1      north  M5     530 ps, ``clk``
+``ac_rsp_data``             in    64     north  M5     530 ps, ``clk``
+``ac_rsp_tag``              in    5      north  M5     530 ps, ``clk``
+``host_ntf_valid``          out   1      north  M5     590 ps, ``clk``
+``host_ntf_ready``          in    1      north  M5     590 ps, ``clk``
+``host_ntf_data``           out   128    north  M5     590 ps, ``clk``
+``host_arg_req_valid``      in    1      north  M5     590 ps, ``clk``
+``host_arg_req_ready``      out   1      north  M5     590 ps, ``clk``
+``host_arg_req_slot``       in    8      north  M5     590 ps, ``clk``
+``host_arg_req_half``       in    1      north  M5     590 ps, ``clk``
+``host_arg_req_release``    in    1      north  M5     590 ps, ``clk``
+``host_arg_rsp_valid``      out   1      north  M5     590 ps, ``clk``
+``host_arg_rsp_ready``      in    1      north  M5     590 ps, ``clk``
+``host_arg_rsp_data``       out   256    north  M5     590 ps, ``clk``
+``host_arg_rsp_error``      out   1      north  M5     590 ps, ``clk``
+``reg_req``                 in    1      south  M5     5 ns, ``reg_clk``
+``reg_ack``                 out   1      south  M5     5 ns, ``reg_clk``
+``reg_we``                  in    1      south  M5     5 ns, ``reg_clk``
+``reg_addr``                in    16     south  M5     5 ns, ``reg_clk``
+``reg_wdata``               in    32     south  M5     5 ns, ``reg_clk``
+``reg_rdata``               out   32     south  M5     5 ns, ``reg_clk``
+``clk``                     in    1      south  M5     clock, 1.176 ns
+``reg_clk``                 in    1      south  M5     clock, 10 ns
+``rst_n``                   in    1      south  M5     1.176 ns to the synchronizer
+``reg_rst_n``               in    1      south  M5     1.176 ns to the synchronizer
+``test_mode``               in    1      south  M5     static (case analysis)
+``scan_en``                 in    1      south  M5     static in each mode
+``scan_in``                 in    17     south  M5     2 ns in shift mode
+``scan_out``                out   17     south  M5     2 ns in shift mode
+``VDD``, ``VSS``            inout 10+10  top    M9     supply (section 6)
+==========================  ====  =====  =====  =====  ======================
+
+Inputs are timed as driven by ``BUFx4_ASAP7_75t_R`` and outputs as loaded by
+4 fF. In functional mode ``scan_in`` and ``scan_out`` keep only their hold
+checks, and bits 23:19 of ``host_ntf_data`` are constant zero. The protocols
+are defined in the interface specification.
 
 4. Clocks and resets
 ====================
 
 ``clk`` enters at the south edge and is carried on M5 and M6 to the root at
-the die centre. Its mean insertion delay is 297 ps at SS and 181 ps at FF
-(sign-off of run 4), and the port budgets count from that mean arrival. The
-chip must balance its side of each port to the same reference.
+the die centre. Its mean insertion delay to the port registers is
+288 ps at SS and 175 ps at FF, and its skew is 27 ps (sign-off).
+``reg_clk`` (100 MHz) is asynchronous to ``clk``, and the register port
+crosses by a four-phase handshake of two synchronized levels. Both clocks
+shift the scan chains at 100 MHz in shift mode.
 
-``reg_clk`` is asynchronous to ``clk``. ``rst_n`` must be shared with every
-neighbour in the core domain, and ``reg_rst_n`` resets the register port alone
-(interface, section 6).
+``rst_n`` resets the core domain and must be shared with every neighbour in
+that domain. ``reg_rst_n`` resets the register port alone. Each enters a
+two-stage synchronizer in its own domain, bounded to one core period from the
+pin. What each reset does to traffic and to a register access in flight is
+defined in the interface specification (section 6).
 
-5. Power
+5. Reserved M7 tracks and the abstract
+======================================
+
+The chip routes its transmit-to-receive buses over the block on every third M7
+track. These tracks lie at x = 0.016 um + k x 0.192 um from the block's origin
+(k = 0 to 1138) and are left empty over the whole height of the block. The
+two tracks between them stay in use by the block at minimum spacing, so every
+block M7 wire has a bus wire 32 nm away. Clock trunks keep to M5 and M6.
+
+The abstract shows this. On M7 it holds only obstructions over the block's
+own two tracks of each group, 0.032 um wide and centred at x = 0.080 and
+0.144 um + k x 0.192 um, over the full height (2,278 in all). Each leaves
+0.032 um to the edge of the chip wire on the reserved track beside it. M1 to
+M6 and the implant layers are obstructed over the whole block. M8 is
+obstructed on the block's 14 horizontal straps only, and M9 holds only the
+supply pins (section 6). ``make check-m7`` holds both the GDS and the abstract
+to the reserved tracks.
+
+The block was repaired against an extraction with a wire on every reserved
+track, its coupling doubled at SS and dropped at FF. The project's coupled
+timing check (``make coupled-timing``) passes setup, hold and slew with those
+wires grounded and switching (switching: setup +50.2 ps, hold +9.5 ps, data slew 94.8 ps, clock slew 39.2 ps). The chip's sign-off must still
+extract the block with its real buses in place.
+
+6. Power
 ========
 
-The static drop inside the block is 1.12% of the supply (7.9 mV at TT, run 4)
-against the specification's 3% for each rail. Drops at the block and the chip
-add, so the chip's grid and bumps may take at most 1.88% at the block's M9
-pins for the 3% limit to hold at the cells. The block draws about 41 mW on the
-workload at TT (run 4), of which 30.6 mW is taken by the ten SRAMs at 3 mW
-each.
+``VDD`` and ``VSS`` are 20 vertical pins on M9, 1.6 um wide, from y = 2.151
+to 143.649 um. ``VDD`` is centred at x = 4.16 um + k x 21.6 um and ``VSS`` at
+x = 7.36 um + k x 21.6 um (k = 0 to 9). The chip's M9 grid must land on these
+pins, a pair every 21.6 um at those offsets from the block's origin. Under them
+the block's own M8 straps run horizontally, 1.6 um wide, ``VDD`` centred at
+y = 4.16 um + k x 21.6 um and ``VSS`` at y = 7.36 um + k x 21.6 um (k = 0 to 6),
+and the block's M7 straps are one wire wide on its own tracks, a pair every
+5.376 um, inside the M7 obstructions.
 
-6. Test
+The static drop inside the block is 1.11% (7.8 mV at TT) of the supply against the
+specification's 3% for each rail, with ideal sources on the M9 pins. Drops at
+the block and the chip add, so the chip's grid and bumps may take at most
+1.89% at the block's M9 pins for the 3% to hold at the cells. The block
+draws about 40.7 mW on the workload at TT, of which 30.6 mW is taken by the
+ten SRAMs at 3 mW each (an estimate, since their power comes from the
+specification).
+
+7. Test
 =======
 
-The block has 17 scan chains: 16 on ``clk`` of 1,003 or 1,004 flip-flops and one
-on ``reg_clk`` of 87, each from ``scan_in[i]`` to ``scan_out[i]`` (run 4). The
-chains are ordered by clock leaf after the tree is built, keeping each
-chain's first and last flip-flop. The
-chains shift with ``test_mode`` and ``scan_en`` at 1 and both clocks at
-100 MHz. ASAP7's scan flip-flop has only an inverting output, so a chain may
-shift inverted; the scan shift check records the polarity of each chain.
+The block has full scan in 17 chains, 16 on ``clk`` and one on ``reg_clk``,
+each from ``scan_in[i]`` to ``scan_out[i]``. The chains shift with
+``test_mode`` and ``scan_en`` at 1 and both clocks at 100 MHz, on the rising
+edge. Clock gates pass the clock while ``scan_en`` is high. The chains are
+ordered by clock leaf after the tree is built, keeping each chain's first and
+last flip-flop. Their lengths are 1,004 flip-flops in chains 0 to 5, 1,003 in chains 6 to 15 and 87 in chain 16.
+
+``ame_scan_chains.txt`` describes each chain for test insertion and pattern
+generation: its ports, clock, length and output polarity, and its flip-flops
+in shift order, each with the polarity of the bit that it holds. ASAP7's scan
+flip-flop has only an inverting output, and inverters stand between some
+flip-flops, so chains 0 to 5 shift true and chains 6 to 16 shift inverted. The scan shift check (``make scan-shift``) reads
+the description and simulates a shift through every chain of the netlist, and
+fails where a flip-flop's place or polarity differs from it.
+
+8. Constraints and timing views
+===============================
+
+The hand-off constraints stand alone: each names only ports, cells of the
+netlist and ``grade.tcl``, which it sources from its own folder. They are
+generated from the project's constraints by ``make handoff``, which writes
+every port budget as a number. The budgets of section 3 are external delays
+counted from the clock arrival at a reference register, the port register
+nearest the mean insertion delay of its clock. A maximum delay counts from that
+register's late arrival and a minimum delay from its early one, as the timer
+does with a reference pin, so inputs add the arrival to their budget and
+outputs take it off. ``ame_func.sdc`` and ``ame_shift.sdc`` carry the SS
+arrivals, for setup, and ``ame_func_ff.sdc`` and ``ame_shift_ff.sdc`` the FF
+arrivals, for hold at FF. Each file lists the arrivals of both corners in its
+header. The reference arrivals of ``clk`` in functional mode are 314.5 ps late and 246.2 ps early at SS, and 186.4 and 147.2 ps at FF.
+``make check-handoff-sdc`` times the block with each hand-off file at its
+corner and with the project's constraints, and requires the same worst slacks
+within a picosecond.
+
+The grade (``grade.tcl``) must be applied in the chip's own timing sessions, so
+that the block's derates hold at the chip level too. It sets one late clock
+derate of 1.15, so setup pays the 4% hold term on the launch clock and hold
+pays the 6% setup aging on the capture clock (specification, section 8). The
+hold repair for this is in the layout: 7,493 of its 63,382 placed cells hold cells.
+
+9. Limits of the sign-off
+=========================
+
+The block is signed off by the sign-off command of the build machine. The
+limits of that sign-off that the chip team must carry are listed below.
+
+* The fake RAMs have typical-only timing views. Every path through them is an
+  estimate, and the grade adds a 10% derate on them.
+* LVS traces the GDS's metal and vias to the cells' pins, because the kit has
+  no LVS deck. No device is extracted, and the RAMs are black boxes taken as
+  their LEF pins.
+* DRC runs the kit's deck on a random draw of 66 of the die's 330 windows in
+  each run, and the report does not name the windows. Their extents were
+  read from the window files that each draw leaves, and the seven draws made
+  on the released layout cover 194 of the 330 windows (record of runs 5 and
+  6, section 4). Markers in the rule classes that stock blocks also break
+  (13 classes in run 5) are not judged.
+* The coupled timing check uses a fixed Miller factor (2 at SS, 0 at FF) on
+  every coupled net alike, and no noise analysis was made.
+* Power and drop take the RAMs' power from Liberty and the specification, and
+  activity from a simulation without cell delays, so glitch power is left out.
+* The round trip of the requirements is counted as the scoreboard's occupancy,
+  the cache latency plus two cycles. At a cache latency of 62 cycles, 32
+  entries give one atomic every 2.000 cycles; at a true 64-cycle latency,
+  one every 2.062 cycles (workload run of the bench in sign-off).

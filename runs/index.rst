@@ -11,7 +11,8 @@ the flow's own reports unless the row names a sign-off run. Area is the placed
 cell area without macros, fill and taps. DRC is the count of markers that
 sign-off judged, and the deck ran on a random draw of 66 of the die's 330
 windows only. Markers in the 12 rule classes that stock blocks also break are
-not judged: 39,941 lay there in run 4, and runs 2 and 3 did not record them.
+not judged: 39,941 lay there in run 4 and 36,006 in run 5, and runs 2 and 3
+did not record them. Overflow counts edges short of tracks.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +68,26 @@ not judged: 39,941 lay there in run 4, and runs 2 and 3 did not record them.
      - 0 in 66/330 windows
      - 10,662
      - :doc:`run04_release`
+   * - 5
+     - 6c83c6e
+     - sign-off
+     - +49.6
+     - 0
+     - +9.1
+     - 0
+     - 0 in 66/330 windows
+     - 10,533
+     - :doc:`run05_release`
+   * - 6
+     - as run 5
+     - release
+     - +49.6
+     - 0
+     - +9.1
+     - 0
+     - 0 in 66/330 windows
+     - 10,533
+     - :doc:`run05_release`
 
 2. Scoreboard depth
 ===================

@@ -61,14 +61,12 @@ cell-table:
 # DRC draws and window coverage
 #---------------------------------------------------------------------------
 
-# The draw is weighted by the layout's wiring, so these seeds hold for run
-# 4's layout alone (GDS sha256 4363d3fd). With sign-off's own draw (seed
-# 0) they reach 287 of its 330 windows, learned from the window files of
-# seeds 0 to 60. In this order the first nine reach 237. A draw takes
-# about ten minutes at four threads. One runs at a time, and a finished
-# one is kept.
-DRC_SEEDS           ?= 21 48 23 15 19 45 37 27 4 20 52 57 47 60 1 3 13 14 16 \
-                       29 33 43 53 54 55 8 10 18 24 25 31 35 40 50 59
+# The draw is weighted by the layout's wiring, so a seed list that covers
+# one layout well does not carry over to another. On the released layout
+# sign-off's own draw (seed 0) and seeds 1 to 6 covered 194 of its 330
+# windows. A draw takes about ten minutes at four threads. One runs at a
+# time, and a finished one is kept.
+DRC_SEEDS           ?= 1 2 3 4 5 6
 DRC_THREADS         := 4
 DRC_DRAWS           ?= $(RECORDS_SIGNOFF)=$(RECORDS_SIGNOFF_LOG) \
                        $(patsubst %.log,%,$(wildcard build/so_drc_s*.log))
