@@ -55,54 +55,54 @@ south edges) or M6 (west and east edges). Budgets are external delays at SS,
 counted from the mean clock arrival at the block's port registers (section 8).
 The pins are listed below by interface.
 
-==========================  ====  =====  =====  =====  ======================
-Pins                        Dir   Width  Edge   Layer  Budget
-==========================  ====  =====  =====  =====  ======================
-``rx_tvalid``               in    1      west   M6     470 ps, ``clk``
-``rx_tready``               out   1      west   M6     470 ps, ``clk``
-``rx_tdata``                in    256    west   M6     470 ps, ``clk``
-``rx_tlast``                in    1      west   M6     470 ps, ``clk``
-``reply_tvalid``            out   1      east   M6     470 ps, ``clk``
-``reply_tready``            in    1      east   M6     470 ps, ``clk``
-``reply_tdata``             out   256    east   M6     470 ps, ``clk``
-``ac_req_valid``            out   1      north  M5     530 ps, ``clk``
-``ac_req_ready``            in    1      north  M5     530 ps, ``clk``
-``ac_req_write``            out   1      north  M5     530 ps, ``clk``
-``ac_req_addr``             out   49     north  M5     530 ps, ``clk``
-``ac_req_data``             out   64     north  M5     530 ps, ``clk``
-``ac_req_tag``              out   5      north  M5     530 ps, ``clk``
-``ac_rsp_valid``            in    1      north  M5     530 ps, ``clk``
-``ac_rsp_ready``            out   1      north  M5     530 ps, ``clk``
-``ac_rsp_data``             in    64     north  M5     530 ps, ``clk``
-``ac_rsp_tag``              in    5      north  M5     530 ps, ``clk``
-``host_ntf_valid``          out   1      north  M5     590 ps, ``clk``
-``host_ntf_ready``          in    1      north  M5     590 ps, ``clk``
-``host_ntf_data``           out   128    north  M5     590 ps, ``clk``
-``host_arg_req_valid``      in    1      north  M5     590 ps, ``clk``
-``host_arg_req_ready``      out   1      north  M5     590 ps, ``clk``
-``host_arg_req_slot``       in    8      north  M5     590 ps, ``clk``
-``host_arg_req_half``       in    1      north  M5     590 ps, ``clk``
-``host_arg_req_release``    in    1      north  M5     590 ps, ``clk``
-``host_arg_rsp_valid``      out   1      north  M5     590 ps, ``clk``
-``host_arg_rsp_ready``      in    1      north  M5     590 ps, ``clk``
-``host_arg_rsp_data``       out   256    north  M5     590 ps, ``clk``
-``host_arg_rsp_error``      out   1      north  M5     590 ps, ``clk``
-``reg_req``                 in    1      south  M5     5 ns, ``reg_clk``
-``reg_ack``                 out   1      south  M5     5 ns, ``reg_clk``
-``reg_we``                  in    1      south  M5     5 ns, ``reg_clk``
-``reg_addr``                in    16     south  M5     5 ns, ``reg_clk``
-``reg_wdata``               in    32     south  M5     5 ns, ``reg_clk``
-``reg_rdata``               out   32     south  M5     5 ns, ``reg_clk``
-``clk``                     in    1      south  M5     clock, 1.176 ns
-``reg_clk``                 in    1      south  M5     clock, 10 ns
-``rst_n``                   in    1      south  M5     1.176 ns to the synchronizer
-``reg_rst_n``               in    1      south  M5     1.176 ns to the synchronizer
-``test_mode``               in    1      south  M5     static (case analysis)
-``scan_en``                 in    1      south  M5     static in each mode
-``scan_in``                 in    17     south  M5     2 ns in shift mode
-``scan_out``                out   17     south  M5     2 ns in shift mode
-``VDD``, ``VSS``            inout 10+10  top    M9     supply (section 6)
-==========================  ====  =====  =====  =====  ======================
+==========================  =====  =====  =====  =====  ======================
+Pins                        Dir    Width  Edge   Layer  Budget
+==========================  =====  =====  =====  =====  ======================
+``rx_tvalid``               in     1      west   M6     470 ps, ``clk``
+``rx_tready``               out    1      west   M6     470 ps, ``clk``
+``rx_tdata``                in     256    west   M6     470 ps, ``clk``
+``rx_tlast``                in     1      west   M6     470 ps, ``clk``
+``reply_tvalid``            out    1      east   M6     470 ps, ``clk``
+``reply_tready``            in     1      east   M6     470 ps, ``clk``
+``reply_tdata``             out    256    east   M6     470 ps, ``clk``
+``ac_req_valid``            out    1      north  M5     530 ps, ``clk``
+``ac_req_ready``            in     1      north  M5     530 ps, ``clk``
+``ac_req_write``            out    1      north  M5     530 ps, ``clk``
+``ac_req_addr``             out    49     north  M5     530 ps, ``clk``
+``ac_req_data``             out    64     north  M5     530 ps, ``clk``
+``ac_req_tag``              out    5      north  M5     530 ps, ``clk``
+``ac_rsp_valid``            in     1      north  M5     530 ps, ``clk``
+``ac_rsp_ready``            out    1      north  M5     530 ps, ``clk``
+``ac_rsp_data``             in     64     north  M5     530 ps, ``clk``
+``ac_rsp_tag``              in     5      north  M5     530 ps, ``clk``
+``host_ntf_valid``          out    1      north  M5     590 ps, ``clk``
+``host_ntf_ready``          in     1      north  M5     590 ps, ``clk``
+``host_ntf_data``           out    128    north  M5     590 ps, ``clk``
+``host_arg_req_valid``      in     1      north  M5     590 ps, ``clk``
+``host_arg_req_ready``      out    1      north  M5     590 ps, ``clk``
+``host_arg_req_slot``       in     8      north  M5     590 ps, ``clk``
+``host_arg_req_half``       in     1      north  M5     590 ps, ``clk``
+``host_arg_req_release``    in     1      north  M5     590 ps, ``clk``
+``host_arg_rsp_valid``      out    1      north  M5     590 ps, ``clk``
+``host_arg_rsp_ready``      in     1      north  M5     590 ps, ``clk``
+``host_arg_rsp_data``       out    256    north  M5     590 ps, ``clk``
+``host_arg_rsp_error``      out    1      north  M5     590 ps, ``clk``
+``reg_req``                 in     1      south  M5     5 ns, ``reg_clk``
+``reg_ack``                 out    1      south  M5     5 ns, ``reg_clk``
+``reg_we``                  in     1      south  M5     5 ns, ``reg_clk``
+``reg_addr``                in     16     south  M5     5 ns, ``reg_clk``
+``reg_wdata``               in     32     south  M5     5 ns, ``reg_clk``
+``reg_rdata``               out    32     south  M5     5 ns, ``reg_clk``
+``clk``                     in     1      south  M5     clock, 1.176 ns
+``reg_clk``                 in     1      south  M5     clock, 10 ns
+``rst_n``                   in     1      south  M5     1.176 ns to the synchronizer
+``reg_rst_n``               in     1      south  M5     1.176 ns to the synchronizer
+``test_mode``               in     1      south  M5     static (case analysis)
+``scan_en``                 in     1      south  M5     static in each mode
+``scan_in``                 in     17     south  M5     2 ns in shift mode
+``scan_out``                out    17     south  M5     2 ns in shift mode
+``VDD``, ``VSS``            inout  10+10  top    M9     supply (section 6)
+==========================  =====  =====  =====  =====  ======================
 
 Inputs are timed as driven by ``BUFx4_ASAP7_75t_R`` and outputs as loaded by
 4 fF. In functional mode ``scan_in`` and ``scan_out`` keep only their hold

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Runs 5 and 6: register-port fix, fixed outline, release 1.0
-==========================================================
+===========================================================
 
 1. What was run
 ===============
