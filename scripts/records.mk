@@ -18,11 +18,19 @@ RECORDS_LAYOUT      ?= $(BUILD)/8_final.def
 # Sign-off's own SS extraction where the run left it, else the flow's
 RECORDS_SPEF        ?= $(firstword $(wildcard $(RECORDS_SIGNOFF)/parasitics/SS.spef) $(BUILD)/views/ame_ss.spef)
 
+# Stage databases and logs of the analysis targets
+RECORDS_BUILD       ?= $(BUILD)
+
+# Analysis runs of the layout tool take fewer threads than a build
+RECORDS_THREADS     := 4
+RECORDS_LAYOUT_RUN  := $(subst -threads $(THREADS),-threads $(RECORDS_THREADS),$(LAYOUT))
+
 # The whole sign-off run's printed summary, which holds its verdict and
 # the draw's window count
 RECORDS_SIGNOFF_LOG ?= $(lastword $(sort $(wildcard runs/signoff/run*_summary.txt)))
 
 .PHONY: records timing-excerpts cell-table drc-windows drc-draws
+.PHONY: analysis hold-classes hold-paths repair-buffers power-split
 
 records: timing-excerpts cell-table drc-windows
 
@@ -50,12 +58,51 @@ timing-excerpts:
 # $(1) layout
 define cell_table_run
 	@mkdir -p $(RECORDS)
-	LAYOUT_DEF=$(1) LAYOUT_LEFS="$(KIT_LEFS)" SYNTH_NETLIST=$(BUILD)/1_synth.v \
-	    SYNTH_CELLS=$(BUILD)/1_synth_cells.txt $(LAYOUT) scripts/cell_table.tcl
+	LAYOUT_DEF=$(1) LAYOUT_LEFS="$(KIT_LEFS)" SYNTH_NETLIST=$(RECORDS_BUILD)/1_synth.v \
+	    SYNTH_CELLS=$(RECORDS_BUILD)/1_synth_cells.txt \
+	    $(LAYOUT) scripts/cell_table.tcl
 endef
 
 cell-table:
 	$(call cell_table_run,$(RECORDS_LAYOUT)) 2>&1 | tee $(RECORDS)/cell_table.txt
+
+#---------------------------------------------------------------------------
+# Hold cells, repair buffers and power
+#---------------------------------------------------------------------------
+
+analysis: hold-classes hold-paths repair-buffers power-split
+
+hold-classes:
+	@mkdir -p $(RECORDS)
+	python3 scripts/hold_classes.py --build $(RECORDS_BUILD) --final $(RECORDS_LAYOUT) \
+	    --lef $(KIT_LEFS) --run '$(RECORDS_RUN)' 2>&1 | tee $(RECORDS)/hold_classes.txt
+
+repair-buffers:
+	@mkdir -p $(RECORDS)
+	python3 scripts/repair_buffers.py --build $(RECORDS_BUILD) --final $(RECORDS_LAYOUT) \
+	    --run '$(RECORDS_RUN)' 2>&1 | tee $(RECORDS)/repair_buffers.txt
+
+power-split:
+	@mkdir -p $(RECORDS)
+	python3 scripts/power_split.py --signoff $(RECORDS_SIGNOFF) --run '$(RECORDS_RUN)' \
+	    2>&1 | tee $(RECORDS)/power_split.txt
+
+# The clock tree stage is run again on a copy of the placed database, up
+# to the tree report and up to setup repair, the last step before hold
+# repair. Neither writes a database.
+HOLD_STOPS          := tree=report_stage?tree setup=repair_timing?-setup?-setup_margin?$$repair_setup_margin
+
+hold-paths:
+	@mkdir -p $(RECORDS)/tree
+	rm -f $(RECORDS)/hold_split.txt
+	cp $(RECORDS_BUILD)/4_place.odb $(RECORDS)/tree/4_place.odb
+	$(foreach stop,$(HOLD_STOPS), \
+	    BUILD_DIR=$(RECORDS)/tree THREAD_COUNT=$(RECORDS_THREADS) \
+	    HOLD_REPORT=$(RECORDS)/hold_paths_$(firstword $(subst =, ,$(stop))).rpt \
+	    STOP_AFTER='$(subst ?, ,$(lastword $(subst =, ,$(stop))))' \
+	    $(RECORDS_LAYOUT_RUN) scripts/hold_paths.tcl 2>&1 | tee $(RECORDS)/hold_paths_$(firstword $(subst =, ,$(stop))).log; \
+	    python3 scripts/hold_split.py $(RECORDS)/hold_paths_$(firstword $(subst =, ,$(stop))).rpt \
+	        --run '$(RECORDS_RUN), $(firstword $(subst =, ,$(stop)))' | tee -a $(RECORDS)/hold_split.txt;)
 
 #---------------------------------------------------------------------------
 # DRC draws and window coverage
