@@ -3,7 +3,7 @@
 # Placed cells of the final layout by kind
 #===========================================================================
 
-foreach name {LAYOUT_DEF LAYOUT_LEFS SYNTH_NETLIST SYNTH_CELLS} {
+foreach name {LAYOUT_DEF LAYOUT_LEFS SYNTH_NETLIST SYNTH_CELLS PLACED_TARGET HOLD_TARGET} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "cell_table: FAIL, $name not given"
         exit 1
@@ -202,7 +202,26 @@ table_row "all instances" "" [llength [$block getInsts]] ""
 puts [format "cell_table: %d placed cells, %d synthesized; %d synthesized names remain, %d are gone" \
           $placed $synth_total $placed_kept [expr {$synth_total - $placed_kept}]]
 
+#---------------------------------------------------------------------------
+# Targets
+#---------------------------------------------------------------------------
+
 set status 0
+foreach {label count target} [list "placed cells" $placed $::env(PLACED_TARGET) \
+                                   "hold cells" [count $counts hold] $::env(HOLD_TARGET)] {
+    if {![string is integer -strict $target]} {
+        puts "cell_table: FAIL, the target of $label is not a count: '$target'"
+        set status 1
+        continue
+    }
+    set verdict [expr {$count <= $target ? "within" : "over"}]
+    puts [format "cell_table: %-12s %7d, target at most %7d, %s" $label $count $target $verdict]
+    if {$count > $target} {
+        puts "cell_table: FAIL, $count $label, [expr {$count - $target}] over the target of $target"
+        set status 1
+    }
+}
+
 if {[llength $unknown]} {
     puts "cell_table: FAIL, [llength $unknown] cells of no known kind:"
     foreach item [lsort $unknown] { puts "    $item" }
@@ -214,6 +233,6 @@ if {[llength $clock_odd]} {
     set status 1
 }
 if {!$status} {
-    puts "cell_table: PASS, every instance has its kind"
+    puts "cell_table: PASS, every instance has its kind and both counts meet their targets"
 }
 exit $status

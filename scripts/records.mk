@@ -21,6 +21,10 @@ RECORDS_SPEF        ?= $(firstword $(wildcard $(RECORDS_SIGNOFF)/parasitics/SS.s
 # Stage databases and logs of the analysis targets
 RECORDS_BUILD       ?= $(BUILD)
 
+# Release 1.1 targets of the cell table
+RECORDS_PLACED_TARGET := 55000
+RECORDS_HOLD_TARGET   := 3500
+
 # Analysis runs of the layout tool take fewer threads than a build
 RECORDS_THREADS     := 4
 RECORDS_LAYOUT_RUN  := $(subst -threads $(THREADS),-threads $(RECORDS_THREADS),$(LAYOUT))
@@ -60,6 +64,7 @@ define cell_table_run
 	@mkdir -p $(RECORDS)
 	LAYOUT_DEF=$(1) LAYOUT_LEFS="$(KIT_LEFS)" SYNTH_NETLIST=$(RECORDS_BUILD)/1_synth.v \
 	    SYNTH_CELLS=$(RECORDS_BUILD)/1_synth_cells.txt \
+	    PLACED_TARGET=$(RECORDS_PLACED_TARGET) HOLD_TARGET=$(RECORDS_HOLD_TARGET) \
 	    $(LAYOUT) scripts/cell_table.tcl
 endef
 
