@@ -88,6 +88,16 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows
      - 10,533
      - :doc:`run05_release`
+   * - 7
+     - as run 5
+     - analysis of run 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`run07_analysis`
 
 2. Scoreboard depth
 ===================
