@@ -59,8 +59,10 @@ The address, write data and read data are held stable by the four-phase
 handshake while they are sampled in the other domain.
 
 Clock gates are the kit's integrated clock gate behind one wrapper, with the test
-enable on ``scan_en``, on every register group that has an enable. The SRAM
-clock pins take the ungated clock and access is controlled by ``ce_in``.
+enable on ``scan_en``. A gate clocks every register group that has an enable,
+and one in each SRAM wrapper clocks its macro, enabled by the macro's ``ce_in``
+(section 5.1). Synthesis of commit 9aac3d7 keeps 145 gates, 135 on register
+groups and 10 on the macros.
 
 3. Pipeline
 ===========
@@ -89,8 +91,8 @@ atomic only once its operands are captured, so a slow receive stream can never
 let the host or a put read stale arguments.
 
 No stage uses a macro output after the cycle of its read. Every read lands in a
-register first, because a fake RAM's output is undefined in a cycle without
-``ce_in`` and a held stage would otherwise see another access's data.
+register in the next cycle, because a held stage would otherwise see another
+access's data. The consumers are listed in section 5.1.
 
 The completion side runs from the response port. The response handshake stores
 the data in the entry named by the tag. In the next cycle the entry's operands
@@ -235,6 +237,93 @@ own models with a replacing write for all three (model/sram). The timing views
 of all three macros are typical only, so every figure that depends on them is an
 estimate, and the grade adds a 10% derate on the macros.
 
+5.1 Macro clocks
+----------------
+
+The clock pin of every macro is driven by a clock gate in its wrapper, beside
+the macro. The gate's enable is the macro's ``ce_in`` and its test enable is
+``scan_en``. A macro therefore sees a rising edge in exactly the cycles in which
+it is enabled, and no edge while it is idle. The gates are listed below, with
+the names that synthesis gives them in the flat netlist.
+
+=================================================  ==========================================
+Gate                                               Enable
+=================================================  ==========================================
+``u_arg_store.g_bank[0..7].u_bank.u_macro_gate``   ``bank_select`` of that bank: a receive
+                                                   write, a granted put read or a granted
+                                                   host read of its group
+``u_desc_table.u_table.u_macro_gate``              lookup at RX or descriptor commit
+``u_reply_gen.u_queue.u_macro_gate``               macro write or macro read
+=================================================  ==========================================
+
+The kit's cell in each gate is its ``u_cell`` (``ICGx1_ASAP7_75t_R``), whose
+``GCLK`` drives the macro's ``clk`` pin. The macros keep their instance names
+(``u_macro`` inside the wrappers ``u_bank``, ``u_table`` and ``u_queue``).
+
+A read at one edge puts its word on ``rd_out`` after that edge, and the word is
+taken before the next edge. With the gate the word stays on ``rd_out`` until
+the next access. The fake RAM model drives ``rd_out`` to X at an edge without
+``ce_in``, and such an edge no longer reaches it. A consumer that took the word
+a cycle late would therefore see a stale word, and the four-state bench would
+not show it. The consumers are listed below. Each loads the word in the cycle
+after the read, and a new consumer of a macro output must do the same.
+
+==================  ====================  ==================================================
+Macro               Output                Taken in the cycle after the read by
+==================  ====================  ==================================================
+Descriptor table    ``descriptor``        the message entry, written to DS or the queue
+                                          entry (``header_valid``)
+Argument banks      ``put_read_data``     the put word at SB, or the SB or skid data
+                                          register while SB holds (``sb_live``,
+                                          ``skid_live``)
+Argument banks      ``host_read_data``    the host response, to the output register or a
+                                          response queue entry (``read_valid_last``)
+Reply queue         ``macro_data``        a prefetch place (``read_in_flight``)
+==================  ====================  ==================================================
+
+The gate's latch is open while ``clk`` is low and closes at the rising edge, so
+it holds no state from one cycle to the next and needs no reset. In the first
+cycle after a reset the enable is computed from registers that the reset has
+already set, so a write in that cycle reaches the macro exactly when ``ce_in``
+is high, as before. While the core is in reset every ``ce_in`` is low after the
+first reset edge, so the descriptor table, which keeps its contents through
+``rst_n``, is not clocked.
+
+In scan shift ``scan_en`` is 1 and the gate passes every edge, so the macros are
+clocked as they were with an ungated clock, and ``ce_in`` and ``we_in`` follow
+the shifting registers. The macros' contents are not kept through scan shift.
+In capture, with ``scan_en`` at 0, the gates follow ``ce_in`` as in functional
+mode.
+
+The latch takes ``ce_in`` during the low phase, so ``ce_in`` must settle a
+setup time before the rising edge at the gate's clock pin. That pin is reached
+earlier than the macro's clock pin by the gate's own delay and the wire or
+buffer to the macro, so the enable has that much less time than ``ce_in`` had
+at the macro. The macro's address and data pins gain the same delay for setup
+and lose it for hold, and paths from ``rd_out`` lose it for setup. The setup
+slack of the enable at each gate and of ``ce_in`` at its macro is listed below
+in ps, at SS with the grade's derates, from the placed layout of commit 9aac3d7
+with ideal clocks.
+
+=================  ===============  ====================
+Macro              Enable at gate   ``ce_in`` at macro
+=================  ===============  ====================
+Argument bank 0    325.1            335.0
+Argument bank 1    366.0            331.6
+Argument bank 2    406.8            416.6
+Argument bank 3    357.3            365.3
+Argument bank 4    306.6            316.3
+Argument bank 5    283.1            291.2
+Argument bank 6    252.8            263.6
+Argument bank 7    212.9            234.0
+Descriptor table   408.8            362.6
+Reply queue        498.1            511.0
+=================  ===============  ====================
+
+The gate's setup time is 62.6 ps on the descriptor table's enable. Once the
+clock tree is built, the gate's delay to the macro comes off the enable's
+slack, and a delay under 60 ps leaves every enable at least 150 ps.
+
 6. Floorplan
 ============
 
@@ -304,6 +393,15 @@ macros' M4 supply pins are strapped on M5. Static drop is at most 3% on each
 rail with each SRAM taken at 3 mW. The sign-off power already holds each
 macro's Liberty power, 2.42 mW at 850 MHz with the clock running (1.345 pJ an
 edge and 129 uW of leakage), so 0.6 mW is added to each macro.
+
+With the macro clock gates (section 5.1) a macro's clock pin draws its
+2 x 1.345 pJ (2.29 mW at 850 MHz) only in the cycles in which it is enabled, so
+its Liberty power falls toward the 129 uW of leakage in proportion to its idle
+cycles. The 0.6 mW added to each macro was sized for an ungated clock and is
+unchanged, so the sign-off power now takes a mostly idle SRAM at less than
+3 mW and the drop check no longer follows the rule above. The addition is an
+open item of sign-off's limits, and the power saving will be measured by the
+next sign-off power run.
 
 8. Grade and constraints
 ========================
