@@ -37,7 +37,7 @@ endef
 $(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(SETTINGS)))
 $(eval $(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(CONSTRAINTS) $(SETTINGS)))
 $(eval $(call content_stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(CONSTRAINTS) $(SETTINGS)))
-$(eval $(call content_stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS) $(SETTINGS)))
+$(eval $(call content_stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS) $(SETTINGS) $(wildcard tools/hooks/*.tcl)))
 $(eval $(call content_stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl $(CONSTRAINTS) $(BACK_END)))
 $(eval $(call content_stamp,route,$(BUILD)/5_cts.odb flow/route.tcl $(CONSTRAINTS) $(BACK_END)))
 $(eval $(call content_stamp,eco,$(BUILD)/6_route.odb flow/eco.tcl $(CONSTRAINTS) $(BACK_END)))

@@ -97,7 +97,7 @@ foreach net [$block getNets] {
 set buffer_masters {^(BUF|INV|CKINV|HB)}
 set added_names {
     clock-buffer  {^(clkbuf_|clkload|clk_root|reg_clk_root|macro_clock)}
-    hold          {^hold[0-9]+$}
+    hold          {^hold([0-9]+|_driver_.+)$}
     port-buffer   {^(input|output)[0-9]+$}
     repair-buffer {^(rebuffer|load_slew|split|max_cap|max_length|wire)[0-9]+$}
 }

@@ -10,14 +10,14 @@ import os
 import re
 import sys
 
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^hold(\d+|_driver_\w+)$")
 HOLD_MASTER = re.compile(r"^(HB|BUF)")
 INPUT_BUFFER = re.compile(r"^input\d+$")
 OUTPUT_BUFFER = re.compile(r"^output\d+$")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)")
 SCOREBOARD = "u_engine.u_scoreboard."
 CONE_LIMIT = 20000
-INSERTED = re.compile(r"RSZ-0032\] Inserted (\d+) hold buffers")
+INSERTED = re.compile(r"RSZ-0032\] Inserted (\d+) hold buffers|hold at drivers, \w+ round \d+: (\d+) cells")
 
 # In order of precedence: a hold cell whose fan-out reaches endpoints of
 # several classes counts in the first of them. A port class is a chain
@@ -129,7 +129,7 @@ def read_nets(path):
 
 def inserted_by_log(path):
     with open(path) as stream:
-        return sum(int(count) for count in INSERTED.findall(stream.read()))
+        return sum(int(first or second) for first, second in INSERTED.findall(stream.read()))
 
 
 def hold_names(cells):
