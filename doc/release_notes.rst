@@ -6,8 +6,14 @@ Redwing-AME dispatch engine: release notes
 ==============
 
 Release 1.0 of ``ame`` is the flat ASAP7 block of 218.7 x 145.8 um at
-850 MHz under the long-life grade, built from commit 41fd875 and tagged
-``ame-1.0``. gave SIGNOFF PASS under the release bars with 30 checks passed, its figures equal to the record and the nine committed views equal to the rebuilt ones, and every own check passed (runs/signoff/run06_summary.txt). Its views are in release/ and build/handoff/ and
+850 MHz under the long-life grade, built from commit 41fd875. It is
+identified by that commit alone, since no tag is kept with the repository,
+and it is rebuilt by checking the commit out and running
+``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder. Run 6
+did so and gave SIGNOFF PASS under the release bars with 30 checks passed,
+its figures equal to the record and the nine committed views equal to the
+rebuilt ones, and every own check passed (runs/signoff/run06_summary.txt).
+Its views are in release/ and build/handoff/ and
 are described in the integration notes.
 
 2. Figures

@@ -154,3 +154,13 @@ built     = "build/handoff/grade.tcl"
 [[rebuilt]]
 committed = "release/ame_scan_chains.txt"
 built     = "build/handoff/ame_scan_chains.txt"
+
+#---------------------------------------------------------------------------
+# Goals of release 1.1
+#---------------------------------------------------------------------------
+
+# Power at TT on the workload. It is an estimate: the fake RAMs' views are
+# typical only, and their clock pin is charged on every edge that reaches it.
+[[goal]]
+figure = "power_mw"
+max    = 25.0
