@@ -17,7 +17,7 @@ OUTPUT_BUFFER = re.compile(r"^output\d+$")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)")
 SCOREBOARD = "u_engine.u_scoreboard."
 CONE_LIMIT = 20000
-INSERTED = re.compile(r"RSZ-0032\] Inserted (\d+) hold buffers|hold at drivers, \w+ round \d+: (\d+) cells")
+INSERTED = re.compile(r"RSZ-0032\] Inserted (\d+) hold buffers|hold at drivers, \w+ round \w+: (\d+) cells")
 
 # In order of precedence: a hold cell whose fan-out reaches endpoints of
 # several classes counts in the first of them. A port class is a chain
