@@ -135,6 +135,39 @@ check-placed-fails: $(BUILD)/4_place.odb
 	    { echo "check-placed: missed the fault '$$fault'"; exit 1; }; done
 	@echo "check-placed-fails: each planted fault is found, as it must be"
 
+.PHONY: stale-read-fails
+
+# Each stale-read assertion must fire on a copy of the RTL that takes its
+# macro word a cycle late, or grants a bank read beside a write. Entry
+# case:message, with dots for spaces. The runs of the bench go in turn
+# until one reports the message.
+STALE_READ_DIR  := $(BUILD)/stale_read
+STALE_READ_CASES := descriptor:descriptor.taken.without.a.table.read \
+                    skid:skid.register.without.a.bank.read \
+                    sb:taken.at.SB.without.a.bank.read \
+                    host:host.data.taken.without.a.bank.read \
+                    queue:reply.queue.word.taken.without.a.macro.read \
+                    put_grant:put.read.granted.without.a.read \
+                    host_grant:host.read.granted.without.a.read
+
+stale-read-fails:
+	@mkdir -p $(STALE_READ_DIR)
+	@for entry in $(STALE_READ_CASES); do \
+	  case=$${entry%%:*}; message=$${entry#*:}; copy=$(STALE_READ_DIR)/$$case; \
+	  python3 tests/cases/late_read_consumers.py $$case rtl $$copy/rtl > /dev/null; \
+	  files="$$(echo $(RTL_FILES) | sed "s|rtl/|$$copy/rtl/|g")"; \
+	  found=""; \
+	  for run in $(BENCH_RUNS); do \
+	    log=$$copy/$$(echo $$run | tr '=:' '-_').log; \
+	    $(call four_state_run,ame_tb,$$files $(BENCH_FILES),$(CELL_MODELS),+$$(echo $$run | sed 's/:/ +/g') +period_ns=$(PERIOD_NS),$$log) || true; \
+	    if grep -q "stale read: .*$$message" $$log; then found=$$run; break; fi; \
+	  done; \
+	  if [ -z "$$found" ]; then echo "stale-read-fails: no run caught the case $$case"; exit 1; fi; \
+	  echo "$$case: caught in test $${found#test=}"; \
+	  grep -m 1 "stale read:" $$log; \
+	done; \
+	echo "stale-read-fails: every case is caught, as it must be"
+
 # Equivalence of the placed netlist with the RTL
 include tools/equiv.mk
 
@@ -161,6 +194,7 @@ ci:
 	}; \
 	step function           partial build/signoff_ci --only lock,design,bench,coverage,mutants; \
 	step bench-covers       $(MAKE) --no-print-directory bench; \
+	step stale-read-fails   $(MAKE) --no-print-directory stale-read-fails; \
 	step flow               $(MAKE) --no-print-directory ci-flow; \
 	step check-placed       $(MAKE) --no-print-directory check-placed; \
 	step check-placed-fails $(MAKE) --no-print-directory check-placed-fails; \
