@@ -263,23 +263,32 @@ The kit's cell in each gate is its ``u_cell`` (``ICGx1_ASAP7_75t_R``), whose
 A read at one edge puts its word on ``rd_out`` after that edge, and the word is
 taken before the next edge. With the gate the word stays on ``rd_out`` until
 the next access. The fake RAM model drives ``rd_out`` to X at an edge without
-``ce_in``, and such an edge no longer reaches it. A consumer that took the word
-a cycle late would therefore see a stale word, and the four-state bench would
-not show it. The consumers are listed below. Each loads the word in the cycle
-after the read, and a new consumer of a macro output must do the same.
+``ce_in``, and such an edge no longer reaches it, so a consumer that took the
+word a cycle late would see a stale word with no X to show it. Each consumer
+therefore carries a simulation-only assertion that its macro was read
+(``ce_in`` high, ``we_in`` low) in the previous cycle. No consumer takes the
+word of a write cycle. The argument store also asserts that every granted put
+or host read reaches its banks as a read, because the put and host consumers
+see the grant and not the banks' enables. The consumers are listed below. Each
+loads the word in the cycle after the read, and a new consumer of a macro
+output must do the same and carry the same assertion.
 
-==================  ====================  ==================================================
-Macro               Output                Taken in the cycle after the read by
-==================  ====================  ==================================================
-Descriptor table    ``descriptor``        the message entry, written to DS or the queue
-                                          entry (``header_valid``)
-Argument banks      ``put_read_data``     the put word at SB, or the SB or skid data
-                                          register while SB holds (``sb_live``,
-                                          ``skid_live``)
-Argument banks      ``host_read_data``    the host response, to the output register or a
-                                          response queue entry (``read_valid_last``)
-Reply queue         ``macro_data``        a prefetch place (``read_in_flight``)
-==================  ====================  ==================================================
+==================  ====================  ========================================  ===================
+Macro               Output                Taken in the cycle after the read by      Assertion in
+==================  ====================  ========================================  ===================
+Descriptor table    ``descriptor``        the message entry, written to DS or the   ``ame_rx``
+                                          queue entry (``header_valid``)
+Argument banks      ``put_read_data``     the put word at SB, or the SB or skid     ``ame_scoreboard``
+                                          data register while SB holds
+                                          (``sb_live``, ``skid_live``)
+Argument banks      ``host_read_data``    the host response, to the output          ``ame_host_read``
+                                          register or a response queue entry
+                                          (``read_valid_last``)
+Reply queue         ``macro_data``        a prefetch place (``read_in_flight``)     ``ame_reply_gen``
+==================  ====================  ========================================  ===================
+
+Each assertion is seen to fire on a copy of the RTL whose consumer takes the
+word a cycle late (``make stale-read-fails``).
 
 The gate's latch is open while ``clk`` is low and closes at the rising edge, so
 it holds no state from one cycle to the next and needs no reset. In the first
@@ -295,15 +304,26 @@ the shifting registers. The macros' contents are not kept through scan shift.
 In capture, with ``scan_en`` at 0, the gates follow ``ce_in`` as in functional
 mode.
 
-The latch takes ``ce_in`` during the low phase, so ``ce_in`` must settle a
-setup time before the rising edge at the gate's clock pin. That pin is reached
-earlier than the macro's clock pin by the gate's own delay and the wire or
-buffer to the macro, so the enable has that much less time than ``ce_in`` had
-at the macro. The macro's address and data pins gain the same delay for setup
-and lose it for hold, and paths from ``rd_out`` lose it for setup. The setup
-slack of the enable at each gate and of ``ce_in`` at its macro is listed below
-in ps, at SS with the grade's derates, from the placed layout of commit 9aac3d7
-with ideal clocks.
+The clock tree places each gate at its macro's clock pin and hangs it on the
+register tree three buffer levels above the nearest leaf of ungated registers.
+The gate and its wire to the macro take the place of part of those three
+levels, so the macro is clocked ahead of the registers that drive and take its
+pins. The gate's delay is counted once, inside that lead, which has the effects
+below.
+
+* The latch takes ``ce_in`` during the low phase, so ``ce_in`` must settle a
+  setup time before the rising edge at the gate's clock pin. That pin is
+  reached earlier than the registers that launch the enable, by the three
+  buffer levels, so the enable loses that time for setup and gains it for hold.
+* The macro's address, data and enable pins are launched after the macro's
+  clock edge, so they gain the lead for hold and lose it for setup. Hold is the
+  tighter check at these pins, because the macro's hold time is long.
+* Paths from ``rd_out`` start earlier by the lead, so they gain it for setup
+  and lose it for hold, which the macro's access time covers.
+
+The setup slack of the enable at each gate and of ``ce_in`` at its macro is
+listed below in ps, at SS with the grade's derates, from the placed layout of
+commit 9aac3d7 with ideal clocks.
 
 =================  ===============  ====================
 Macro              Enable at gate   ``ce_in`` at macro
@@ -320,9 +340,10 @@ Descriptor table   408.8            362.6
 Reply queue        498.1            511.0
 =================  ===============  ====================
 
-The gate's setup time is 62.6 ps on the descriptor table's enable. Once the
-clock tree is built, the gate's delay to the macro comes off the enable's
-slack, and a delay under 60 ps leaves every enable at least 150 ps.
+The gate's setup time is 62.6 ps on the descriptor table's enable. The slacks
+after the clock tree (enable at each gate, hold at the macro pins and setup of
+the ``rd_out`` paths) are not given here, and are taken from the run record of
+the layout that builds the tree this way.
 
 6. Floorplan
 ============
@@ -390,18 +411,19 @@ final layout. The GDS keeps the reserved tracks empty.
 The grid has M1 and M2 rails, M5 and M6 straps, minimum-width M7 straps on free
 tracks only, and M8 and M9 straps, with the block's supply pins on M9. The
 macros' M4 supply pins are strapped on M5. Static drop is at most 3% on each
-rail with each SRAM taken at 3 mW. The sign-off power already holds each
-macro's Liberty power, 2.42 mW at 850 MHz with the clock running (1.345 pJ an
-edge and 129 uW of leakage), so 0.6 mW is added to each macro.
+rail with each SRAM taken at 3 mW. The sign-off power holds each macro's
+Liberty power, 2.42 mW at 850 MHz with the clock running (1.345 pJ an edge and
+129 uW of leakage), and its limits add a fixed 0.6 mW to each macro, which
+made 3 mW with an ungated clock.
 
 With the macro clock gates (section 5.1) a macro's clock pin draws its
 2 x 1.345 pJ (2.29 mW at 850 MHz) only in the cycles in which it is enabled, so
 its Liberty power falls toward the 129 uW of leakage in proportion to its idle
-cycles. The 0.6 mW added to each macro was sized for an ungated clock and is
-unchanged, so the sign-off power now takes a mostly idle SRAM at less than
-3 mW and the drop check no longer follows the rule above. The addition is an
-open item of sign-off's limits, and the power saving will be measured by the
-next sign-off power run.
+cycles. The 0.6 mW is part of sign-off's locked limits and is unchanged. The
+static-drop check of sign-off therefore no longer takes each SRAM at 3 mW, but
+at less wherever a macro is idle. The project's own check, ``make ir-sram``,
+takes each SRAM at 3 mW whatever its activity and judges the 3% limit in its
+place. The power saving will be measured by the next sign-off power run.
 
 8. Grade and constraints
 ========================
