@@ -165,3 +165,87 @@ The project's own models and runs found the cases below.
      - A register-port reset while a ``DESC_COMMIT`` waited for a receive cycle left the core executing it. The next access was blocked until the commit's grant and then took the commit's acknowledge, so an ``ID`` read returned 0, a ``DESC_DATA0`` write was acknowledged and dropped, and the restaged commit wrote old and new words together.
      - The core finishes an access only while its synchronized request stands, and abandons one whose request falls first. The register side keeps its request low for three ``reg_clk`` cycles after its reset (interface, section 6)
      - ``test=reg_reset`` (a commit cut while held notifications back up the receive side, read first and writes first; cover ``reg_reset_in_access``)
+
+4. Findings on the macro clock gates
+====================================
+
+The change that put every macro's clock behind a clock gate enabled by its
+``ce_in`` (specification 5.1) was reviewed from the requirements, the
+specification and the RTL diff alone. The findings that name a case are listed
+below, with the action taken or the reason why none was. Where a finding is not
+acted on, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - low
+     - The gate's functional effect. Removing the edges without ``ce_in`` removes no access, because every write lies inside its enable and those edges only drove ``rd_out`` to X. Reads used in the next cycle, back-to-back accesses and a read followed by any access all hold, and the latch-based gate cannot glitch. The minimum pulse width at the macro clock pins through the gate was left as a condition.
+     - None needed for the function. The pulse width is not acted on. The project has no pulse-width check of its own, and whether the sign-off command reports pulse width through the gate was not looked at.
+     - ``make bench`` and ``make bench-four-state``, every run passes with the gates in place. Pulse width is not checked by the project.
+   * - G2
+     - high
+     - A consumer that takes a macro word a cycle late reads a stale word, because the gated macro keeps ``rd_out`` between accesses. The model's X on ``rd_out`` was the only thing that showed such a consumer, and the gate removed it, so a mutant that delays a consumer's load survived whenever no other access came between.
+     - Simulation-only assertions in the RTL at every consumer (``ame_rx``, ``ame_scoreboard`` for ``skid_live`` and ``sb_live``, ``ame_host_read``, ``ame_reply_gen``) that the macro was read in the previous cycle, and in ``ame_arg_store`` that every granted put or host read reaches its banks as a read. Synthesis gives the same netlist with and without them. The testbench is locked, so the checker bound by the testbench that the review proposed was not added. The wrapper comment that describes the change as new is unchanged.
+     - ``make stale-read-fails``: seven copies of the RTL, each consumer flag delayed by one register or a grant that ignores a write, and each case's assertion fires (four-state, first in ``test=workload``, ``test=random`` or ``test=reply``). The descriptor case also fails every run of the two-state bench. The real RTL passes ``make bench``, ``make bench-four-state`` and ``make reset-x``.
+   * - G3
+     - medium
+     - A write in the first cycle after a core reset. Only a descriptor commit can occur there, because the register port's request is held through a core reset. The review asked for a commit pending across a core reset, read back afterwards.
+     - None in the design, which holds. No run was added, because the testbench is locked.
+     - ``test=core_reset`` holds a descriptor commit pending across a core reset and sends messages with the new descriptor afterwards, which the reference model checks. A probe of that run on a scratch copy of the RTL (not committed) put the table write in the second cycle after the core left reset and the first lookup of that handler about 54 cycles later. A write in the first cycle itself is not covered.
+   * - G4
+     - medium
+     - An unknown ``ce_in`` after reset puts an X on a gated clock net. The banks' enables are qualified by their valids, but the reply queue's needs ``push_valid`` known and the table's needs ``lookup_valid`` and ``commit_valid`` known.
+     - Not acted on. The review asked that the four-state reset run also check the ten ``ce_in`` nets, and that run is part of the locked testbench.
+     - ``make reset-x`` checks the control outputs only, and passes. The ten enables themselves are not checked.
+   * - G5
+     - medium
+     - In scan shift every gate passes every edge. The boundary between shift and capture cannot glitch, provided ``scan_en`` settles a setup time before the capture edge at each gate's test-enable pin, and the macro input hold in shift mode moves with the gate's delay.
+     - Not acted on in this change. The setup and hold of ``scan_en`` at the ten test-enable pins are left to the shift-mode timing of the next layout.
+     - Not covered. No shift-mode timing report was run for this change.
+   * - G6
+     - medium
+     - The enable reaches the gate's clock pin earlier than the registers that launch it, and the ideal-clock slacks in specification 5.1 leave out the skew, the tree after the gate and the derate. The review also doubted that an x1 gate drives a macro clock pin within the 50 ps clock slew limit, and found the bank 1 row out of pattern.
+     - The specification states where the tree places the gate and what the enable pays (finding G7). The cell size and the bank 1 row are not acted on in this change.
+     - Not covered. Enable slacks after the clock tree, clock slew at the macro pins and the bank 1 figure are left to the run record of the next layout.
+   * - G7
+     - medium
+     - The specification charged the gate's delay both to the enable and to the macro's pins and ``rd_out`` paths, while only one of them pays it for a given tree. A macro pin clocked late would lose hold at its 994 input pins.
+     - Specification 5.1 states that the clock tree places each gate at its macro's clock pin, hung three buffer levels above the nearest leaf of ungated registers, so the macro is clocked ahead of its registers. The enable pays the lead for setup, the macro inputs gain it for hold and ``rd_out`` paths gain it for setup. The unsourced 60 ps gate delay is removed.
+     - Not covered here. Hold at the macro pins and the hold-cell count after the tree are left to the run record of the layout that builds the tree this way.
+   * - G8
+     - low
+     - An enable from another clock domain could make the gate's latch metastable and send a runt pulse to the macro.
+     - None needed. ``commit_valid`` is made in ``ame_registers`` on ``clk`` from the synchronized request, and the handler and descriptor words are held stable by the handshake.
+     - Read in the RTL only. The sign-off command's crossing check was not run for this change.
+   * - G9
+     - low
+     - In a zero-delay netlist simulation, a short path from a flop to a macro input could change before the gated edge reaches the macro model.
+     - Not acted on. RTL simulation uses the kit's gate model, whose output is a gate primitive and not a nonblocking assignment.
+     - Not covered. No netlist simulation with delays was run.
+   * - G10
+     - low
+     - Scripts that find the macros' clock pins or nets, and the clock layer rule, may no longer match once a gate sits between the clock and the macro.
+     - Not acted on in this change.
+     - Not covered here. ``make ci-flow`` fails on a constraint that matches nothing and ``make check-clock-layers`` on trunk wire off M5 and M6, and neither was run for this change.
+   * - G11
+     - high
+     - The requirements judge static drop with each SRAM taken at 3 mW. Sign-off's locked limits add a fixed 0.6 mW to each macro's Liberty power, sized for an ungated clock, so with gated clocks sign-off takes an idle SRAM at less than 3 mW.
+     - The specification (section 7) now says that sign-off's drop check no longer takes each SRAM at 3 mW, and that the project's own check, ``make ir-sram``, takes each SRAM at 3 mW in its place. The sign-off limits are not changed. The review's point that the banks are enabled in at least half the cycles at the sustained rate is not acted on, and the saving stays an estimate.
+     - ``make ir-sram``, which is not yet in the repository. Until it is, the 3 mW rule is unmet.
+   * - G12
+     - low
+     - The placement of each gate beside its macro was enforced by nothing visible, and the change edited the RTL after the freeze without an ECO patch.
+     - Not acted on in this change. The review could not tell whether the change was asked for as an ECO.
+     - Not covered.
+
+Two further points of the review name no case. The commit of the change is
+9aac3d7 ("Gate every SRAM macro's clock by its chip enable"), as the
+specification states. The gate's setup time of 62.6 ps is given for the
+descriptor table's gate only, and is not acted on.
