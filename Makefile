@@ -356,6 +356,7 @@ doc/ame_placed.png: $(BUILD)/4_place.odb
 include tb/tb.mk
 -include scripts/coupling.mk
 -include scripts/records.mk
+include scripts/ir.mk
 
 #---------------------------------------------------------------------------
 # Clean
