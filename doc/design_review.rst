@@ -217,7 +217,7 @@ acted on, the row says so.
    * - G7
      - medium
      - The specification charged the gate's delay both to the enable and to the macro's pins and ``rd_out`` paths, while only one of them pays it for a given tree. A macro pin clocked late would lose hold at its 994 input pins.
-     - Specification 5.1 states that the clock tree places each gate at its macro's clock pin, hung three buffer levels above the nearest leaf of ungated registers, so the macro is clocked ahead of its registers. The enable pays the lead for setup, the macro inputs gain it for hold and ``rd_out`` paths gain it for setup. The unsourced 60 ps gate delay is removed.
+     - Specification 5.1 states that the clock tree places each gate at its macro's clock pin, hung four buffer levels above the nearest leaf of ungated registers, so the macro is clocked ahead of its registers. The enable pays the lead for setup, the macro inputs gain it for hold and ``rd_out`` paths gain it for setup. The unsourced 60 ps gate delay is removed.
      - Not covered here. Hold at the macro pins and the hold-cell count after the tree are left to the run record of the layout that builds the tree this way.
    * - G8
      - low

@@ -305,7 +305,7 @@ In capture, with ``scan_en`` at 0, the gates follow ``ce_in`` as in functional
 mode.
 
 The clock tree places each gate at its macro's clock pin and hangs it on the
-register tree three buffer levels above the nearest leaf of ungated registers.
+register tree four buffer levels above the nearest leaf of ungated registers.
 The gate and its wire to the macro take the place of part of those three
 levels, so the macro is clocked ahead of the registers that drive and take its
 pins. The gate's delay is counted once, inside that lead, which has the effects
