@@ -361,6 +361,7 @@ signoff:
 	run handoff-sdc       $(MAKE) --no-print-directory check-handoff-sdc; \
 	run reset-x           $(MAKE) --no-print-directory reset-x; \
 	run bench-depth24     $(MAKE) --no-print-directory bench-depth24; \
+	run ir-sram           $(MAKE) --no-print-directory ir-sram; \
 	exit $$status
 
 #---------------------------------------------------------------------------

@@ -306,14 +306,14 @@ mode.
 
 The clock tree places each gate at its macro's clock pin and hangs it on the
 register tree four buffer levels above the nearest leaf of ungated registers.
-The gate and its wire to the macro take the place of part of those three
+The gate and its wire to the macro take the place of part of those four
 levels, so the macro is clocked ahead of the registers that drive and take its
 pins. The gate's delay is counted once, inside that lead, which has the effects
 below.
 
 * The latch takes ``ce_in`` during the low phase, so ``ce_in`` must settle a
   setup time before the rising edge at the gate's clock pin. That pin is
-  reached earlier than the registers that launch the enable, by the three
+  reached earlier than the registers that launch the enable, by the four
   buffer levels, so the enable loses that time for setup and gains it for hold.
 * The macro's address, data and enable pins are launched after the macro's
   clock edge, so they gain the lead for hold and lose it for setup. Hold is the
