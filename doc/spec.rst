@@ -398,6 +398,26 @@ clock wire length by layer and fails on trunk wire below M5 away from a pin
 or above M6. Leaf nets may use any layer. Clock slew is at most 50 ps and data
 slew at most 100 ps.
 
+Synthesis gives each enable one clock gate, and the placer spreads a gate's
+registers among those of other gates, most of all in the scoreboard, where bit
+k of every entry sits beside bit k of the others. Before the tree is built,
+every gate with more than 24 registers is therefore copied, one copy to each
+cluster of up to 24 of its registers, and each copy stands among its cluster.
+The copies share the gate's enable and test enable. They join the register
+tree at leaf level, so a path between two entries, or a scan hop between them,
+shares the tree down to a leaf buffer or its parent, and the clock derates
+fall on little more than a gate and a leaf. The scan chains keep their cells
+and run through one clock leaf at a time, each time on to the leaf that shares
+the deepest branch with the last. The scan enable is a tree of large buffers,
+each driving a cluster of up to 32 scan enable pins, since it changes only
+between shift and capture.
+
+Hold is repaired where one delay cell serves many ends: ahead of a buffer whose
+loads all miss hold (a received data bit, an atomic-cache response bit that
+reaches 32 entries), and in an output port's own buffer. Input ports keep a
+hold margin 8 ps wider than the rest, because their delays count from a port
+register that sign-off's helper chooses by its own timer.
+
 The block is closed with the chip's bus wires in place, not only with the
 reserved tracks empty. The ECO extracts the routed layout once more with a
 wire on every reserved track and folds each coupling to one into a grounded

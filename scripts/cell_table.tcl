@@ -93,13 +93,15 @@ foreach net [$block getNets] {
 
 # Instance names of the cells that the layout stages add: the tree builder
 # (clkbuf_, clkload), the flow's own root and macro buffers, the port
-# buffers, hold and design repair, and the cones that setup repair rebuilds
+# buffers, hold and design repair, the cones that setup repair rebuilds,
+# and the flow's scan enable tree
 set buffer_masters {^(BUF|INV|CKINV|HB)}
 set added_names {
     clock-buffer  {^(clkbuf_|clkload|clk_root|reg_clk_root|macro_clock)}
     hold          {^hold([0-9]+|_driver_.+)$}
     port-buffer   {^(input|output)[0-9]+$}
     repair-buffer {^(rebuffer|load_slew|split|max_cap|max_length|wire)[0-9]+$}
+    enable-buffer {^scan_enable_}
 }
 
 proc kind_of {inst} {
@@ -172,6 +174,7 @@ set placed_kinds {
     clock-buffer   "clock buffers and inverters"
     hold           "hold cells"
     repair-buffer  "repair buffers and inverters"
+    enable-buffer  "scan enable buffers"
     port-buffer    "port buffers"
 }
 set other_kinds {

@@ -23,6 +23,7 @@ REASONS = [
     ("setup", r"^rebuffer\d+$", None, "setup repair"),
     ("slew", r"^load_slew\d+$", None, "slew and load (repair_design)"),
     ("other", r"^(split|max_cap|max_length|wire)\d+$", None, "other limits"),
+    ("enable", r"^scan_enable_", None, "scan enable tree (flow)"),
 ]
 
 # Messages of design repair that name a limit
