@@ -8,8 +8,9 @@ Redwing-AME dispatch engine: integration notes
 ``ame`` is a flat hard block of 218.7 x 145.8 um (3:2, long side horizontal) on
 ASAP7, with ten fake RAM macros inside it, timed at 850 MHz (``clk``, 1.176 ns)
 under the long-life grade of the specification (section 8). It is released as
-version 1.0 from commit 41fd875 (run 6, the release run). Every figure below comes from
-that run unless another source is named. Figures that depend on the fake RAMs'
+version 1.1 from commit ce7b7d2 (run 9, the release run, with the record of
+run 8). Every figure below comes from those runs unless another source is
+named. Figures that depend on the fake RAMs'
 typical-only timing views are estimates.
 
 2. Views
@@ -161,13 +162,15 @@ y = 4.16 um + k x 21.6 um and ``VSS`` at y = 7.36 um + k x 21.6 um (k = 0 to 6),
 and the block's M7 straps are one wire wide on its own tracks, a pair every
 5.376 um, inside the M7 obstructions.
 
-The static drop inside the block is 1.11% (7.8 mV at TT) of the supply against the
-specification's 3% for each rail, with ideal sources on the M9 pins. Drops at
-the block and the chip add, so the chip's grid and bumps may take at most
-1.89% at the block's M9 pins for the 3% to hold at the cells. The block
-draws about 40.7 mW on the workload at TT, of which 30.6 mW is taken by the
-ten SRAMs at 3 mW each (an estimate, since their power comes from the
-specification).
+The static drop inside the block, with each SRAM taken at 3 mW as the
+specification sets, is 1.34% on VDD and 0.94% on VSS of the supply (9.4 and
+6.6 mV at TT, ``make ir-sram``, run 9) against 3% for each rail, with ideal
+sources on the M9 pins. Sign-off, which takes the gated SRAMs at their Liberty
+power plus 0.6 mW, reads 0.73% (5.1 mV). Drops at the block and the chip add,
+so the chip's grid and bumps may take at most 1.66% at the block's M9 pins for
+the 3% to hold at the cells. The block draws about 24.1 mW on the workload at
+TT (run 8), of which 12.3 mW is taken by the ten SRAMs (an estimate, since
+their power comes from typical views and the sign-off limits).
 
 7. Test
 =======
@@ -176,8 +179,9 @@ The block has full scan in 17 chains, 16 on ``clk`` and one on ``reg_clk``,
 each from ``scan_in[i]`` to ``scan_out[i]``. The chains shift with
 ``test_mode`` and ``scan_en`` at 1 and both clocks at 100 MHz, on the rising
 edge. Clock gates pass the clock while ``scan_en`` is high. The chains are
-ordered by clock leaf after the tree is built, keeping each chain's first and
-last flip-flop. Their lengths are 1,004 flip-flops in chains 0 to 5, 1,003 in chains 6 to 15 and 87 in chain 16.
+ordered by clock leaf after the tree is built, each time on to the leaf that
+shares the deepest branch of the tree, keeping each chain's first and last
+flip-flop. Their lengths are 1,004 flip-flops in chains 0 to 5, 1,003 in chains 6 to 15 and 87 in chain 16.
 
 ``ame_scan_chains.txt`` describes each chain for test insertion and pattern
 generation: its ports, clock, length and output polarity, and its flip-flops
@@ -201,7 +205,7 @@ does with a reference pin, so inputs add the arrival to their budget and
 outputs take it off. ``ame_func.sdc`` and ``ame_shift.sdc`` carry the SS
 arrivals, for setup, and ``ame_func_ff.sdc`` and ``ame_shift_ff.sdc`` the FF
 arrivals, for hold at FF. Each file lists the arrivals of both corners in its
-header. The reference arrivals of ``clk`` in functional mode are 314.5 ps late and 246.2 ps early at SS, and 186.4 and 147.2 ps at FF.
+header. The reference arrivals of ``clk`` in functional mode are 314.7 ps late and 244.2 ps early at SS, and 184.9 and 145.8 ps at FF.
 ``make check-handoff-sdc`` times the block with each hand-off file at its
 corner and with the project's constraints, and requires the same worst slacks
 within a picosecond.
@@ -210,7 +214,7 @@ The grade (``grade.tcl``) must be applied in the chip's own timing sessions, so
 that the block's derates hold at the chip level too. It sets one late clock
 derate of 1.15, so setup pays the 4% hold term on the launch clock and hold
 pays the 6% setup aging on the capture clock (specification, section 8). The
-hold repair for this is in the layout: 7,493 of its 63,382 placed cells hold cells.
+hold repair for this is in the layout: 1,814 of its 54,603 placed cells are hold cells.
 
 9. Limits of the sign-off
 =========================
@@ -225,14 +229,19 @@ limits of that sign-off that the chip team must carry are listed below.
   their LEF pins.
 * DRC runs the kit's deck on a random draw of 66 of the die's 330 windows in
   each run, and the report does not name the windows. Their extents were
-  read from the window files that each draw leaves, and the seven draws made
-  on the released layout cover 194 of the 330 windows (record of runs 5 and
-  6, section 4). Markers in the rule classes that stock blocks also break
-  (13 classes in run 5) are not judged.
+  read from the window files that each draw leaves. On release 1.0's layout
+  seven draws covered 194 of the 330 windows (record of runs 5 and 6,
+  section 4); release 1.1's layout was judged by the draws of runs 8 and 9
+  only. Markers in the rule classes that stock blocks also break are not
+  judged.
 * The coupled timing check uses a fixed Miller factor (2 at SS, 0 at FF) on
   every coupled net alike, and no noise analysis was made.
-* Power and drop take the RAMs' power from Liberty and the specification, and
-  activity from a simulation without cell delays, so glitch power is left out.
+* Power and drop take the RAMs' power from Liberty and the sign-off limits,
+  and activity from a simulation without cell delays, so glitch power is
+  left out. With the macro clocks gated, sign-off takes each SRAM at its
+  Liberty power of the enabled cycles plus 0.6 mW, 0.7 to 1.6 mW, and no
+  longer at the 3 mW of the specification. ``make ir-sram`` takes each at
+  3 mW in its place (section 6).
 * The round trip of the requirements is counted as the scoreboard's occupancy,
   the cache latency plus two cycles. At a cache latency of 62 cycles, 32
   entries give one atomic every 2.000 cycles; at a true 64-cycle latency,

@@ -98,6 +98,26 @@ did not record them. Overflow counts edges short of tracks.
      - n/a
      - n/a
      - :doc:`run07_analysis`
+   * - 8
+     - 9aac3d7, acd3933
+     - sign-off
+     - +24.8
+     - 0
+     - +2.2
+     - 0
+     - 0 in 66/330 windows
+     - 10,156
+     - :doc:`run08_release`
+   * - 9
+     - as run 8
+     - release
+     - +24.8
+     - 0
+     - +2.2
+     - 0
+     - 0 in 66/330 windows
+     - 10,156
+     - :doc:`run08_release`
 
 2. Scoreboard depth
 ===================

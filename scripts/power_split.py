@@ -17,9 +17,10 @@ KINDS = [
     ("clock-buffer", r"^(clkbuf_|clkload|clk_root|reg_clk_root|macro_clock)", None),
     ("clock-gate", None, r"^ICG"),
     ("flip-flop", None, r"^(SDF|DFF)"),
-    ("hold", r"^hold\d+$", None),
+    ("hold", r"^hold(\d+|_driver_\w+)$", None),
     ("repair-buffer", r"^(rebuffer|load_slew)\d+$", None),
     ("port-buffer", r"^(input|output)\d+$", None),
+    ("enable-buffer", r"^scan_enable_", None),
     ("fill", None, r"^(FILLER|DECAP|TAPCELL)"),
     ("logic", None, None),
 ]
@@ -32,6 +33,7 @@ LABELS = {
     "hold": "hold cells",
     "repair-buffer": "repair buffers and inverters",
     "port-buffer": "port buffers",
+    "enable-buffer": "scan enable buffers",
     "fill": "fill, decaps and taps",
 }
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\.ce_in\)" \{(\S+) (\S+)\}')
@@ -108,7 +110,7 @@ def main():
     print(f"Power of {args.run} on the sign-off workload at TT, in mW")
     print(f"{'kind':<32}{'cells':>8}{'internal':>10}{'switching':>11}{'leakage':>9}{'total':>9}{'share':>8}")
     for kind in ["macro", "clock-buffer", "clock-gate", "flip-flop", "logic", "hold", "repair-buffer",
-                 "port-buffer", "fill"]:
+                 "enable-buffer", "port-buffer", "fill"]:
         internal, switching, leakage, count = power[kind]
         total = (internal + switching + leakage) * 1e3
         print(f"{LABELS[kind]:<32}{count:>8,}{internal * 1e3:>10.3f}{switching * 1e3:>11.3f}"
