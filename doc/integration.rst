@@ -8,7 +8,7 @@ Redwing-AME dispatch engine: integration notes
 ``ame`` is a flat hard block of 218.7 x 145.8 um (3:2, long side horizontal) on
 ASAP7, with ten fake RAM macros inside it, timed at 850 MHz (``clk``, 1.176 ns)
 under the long-life grade of the specification (section 8). It is released as
-version 1.1 from commit ce7b7d2 (run 9, the release run, with the record of
+version 1.1 from commit 6fa80bc (run 10, the release run, with the record of
 run 8). Every figure below comes from those runs unless another source is
 named. Figures that depend on the fake RAMs'
 typical-only timing views are estimates.
@@ -164,12 +164,12 @@ and the block's M7 straps are one wire wide on its own tracks, a pair every
 
 The static drop inside the block, with each SRAM taken at 3 mW as the
 specification sets, is 1.34% on VDD and 0.94% on VSS of the supply (9.4 and
-6.6 mV at TT, ``make ir-sram``, run 9) against 3% for each rail, with ideal
+6.6 mV at TT, ``make ir-sram``, run 10) against 3% for each rail, with ideal
 sources on the M9 pins. Sign-off, which takes the gated SRAMs at their Liberty
 power plus 0.6 mW, reads 0.73% (5.1 mV). Drops at the block and the chip add,
 so the chip's grid and bumps may take at most 1.66% at the block's M9 pins for
 the 3% to hold at the cells. The block draws about 24.1 mW on the workload at
-TT (run 8), of which 12.3 mW is taken by the ten SRAMs (an estimate, since
+TT (run 10), of which 12.3 mW is taken by the ten SRAMs (an estimate, since
 their power comes from typical views and the sign-off limits).
 
 7. Test
@@ -205,7 +205,7 @@ does with a reference pin, so inputs add the arrival to their budget and
 outputs take it off. ``ame_func.sdc`` and ``ame_shift.sdc`` carry the SS
 arrivals, for setup, and ``ame_func_ff.sdc`` and ``ame_shift_ff.sdc`` the FF
 arrivals, for hold at FF. Each file lists the arrivals of both corners in its
-header. The reference arrivals of ``clk`` in functional mode are 314.7 ps late and 244.2 ps early at SS, and 184.9 and 145.8 ps at FF.
+header. The reference arrivals of ``clk`` in functional mode are 314.9 ps late and 244.1 ps early at SS, and 184.1 and 146.7 ps at FF.
 ``make check-handoff-sdc`` times the block with each hand-off file at its
 corner and with the project's constraints, and requires the same worst slacks
 within a picosecond.
@@ -214,7 +214,7 @@ The grade (``grade.tcl``) must be applied in the chip's own timing sessions, so
 that the block's derates hold at the chip level too. It sets one late clock
 derate of 1.15, so setup pays the 4% hold term on the launch clock and hold
 pays the 6% setup aging on the capture clock (specification, section 8). The
-hold repair for this is in the layout: 1,814 of its 54,603 placed cells are hold cells.
+hold repair for this is in the layout: 1,900 of its 54,689 placed cells are hold cells.
 
 9. Limits of the sign-off
 =========================
@@ -231,7 +231,7 @@ limits of that sign-off that the chip team must carry are listed below.
   each run, and the report does not name the windows. Their extents were
   read from the window files that each draw leaves. On release 1.0's layout
   seven draws covered 194 of the 330 windows (record of runs 5 and 6,
-  section 4); release 1.1's layout was judged by the draws of runs 8 and 9
+  section 4); release 1.1's layouts were judged by the draws of runs 8 to 10
   only. Markers in the rule classes that stock blocks also break are not
   judged.
 * The coupled timing check uses a fixed Miller factor (2 at SS, 0 at FF) on

@@ -7,27 +7,28 @@ Redwing-AME dispatch engine: release notes
 
 Release 1.1 of ``ame`` takes back the cells and power that release 1.0 spent
 without need, with every limit of release 1.0 kept. It is built from commit
-ce7b7d2 and identified by that commit, and it is rebuilt by checking
-the commit out and running ``make signoff SIGNOFF_FLAGS=--release`` from an
-empty build folder. Run 9 did so: gave SIGNOFF PASS under the release bars with 30 checks passed (record 19 of 19, the nine committed views equal to the rebuilt ones), and every own check passed but one: the coupled timing check read hold at FF 0.2 ps short on OpenROAD's extraction without the chip's buses (-0.2 ps alone, -0.1 ps grounded, +3.3 ps with the buses switching). The record of figures is that of
-run 8, whose whole sign-off run gave SIGNOFF PASS with 29 checks passed
-(runs/run08_release.rst).
+6fa80bc and identified by that commit, and it is rebuilt by checking the
+commit out and running ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+build folder. Run 10 did so and gave SIGNOFF PASS under the release bars with
+30 checks passed, its figures within the record of run 8 and the nine
+committed views equal to the rebuilt ones, and every own check passed
+(runs/signoff/run10_summary.txt, runs/run08_release.rst).
 
 2. Figures of release 1.1
 =========================
 
-The figures of release 1.1 are listed below against release 1.0. Power and
-every path through the fake RAMs are estimates.
+The figures of release 1.1 (run 10) are listed below against release 1.0.
+Power and every path through the fake RAMs are estimates.
 
 ===============================  ====================  ===========  ===========
 Figure                           Limit or goal         Release 1.0  Release 1.1
 ===============================  ====================  ===========  ===========
-Setup slack, SS, func            met at 1.176 ns       +49.6 ps     +24.8 ps
-Hold slack, FF                   met                   +9.1 ps      +2.2 ps
-Clock slew, TT                   50 ps                 24.0 ps      27.6 ps
+Setup slack, SS, func            met at 1.176 ns       +49.6 ps     +24.6 ps
+Hold slack, FF                   met                   +9.1 ps      +4.3 ps
+Clock slew, TT                   50 ps                 24.0 ps      26.2 ps
 Power, workload at TT            at most 25.0 mW       40.7 mW      24.1 mW
-Placed cells                     at most 55,000        63,382       54,603
-Hold cells                       at most 3,500         7,493        1,814
+Placed cells                     at most 55,000        63,382       54,689
+Hold cells                       at most 3,500         7,493        1,900
 Static IR drop, sign-off         3% per rail           1.11%        0.73%
 Static IR drop, SRAMs at 3 mW    3% per rail           not run      1.34% on VDD and 0.94% on VSS
 Die area                         at most 31,887 um2    31,886 um2   31,886 um2
@@ -59,17 +60,13 @@ changed with the tree (integration notes, section 8).
 4. Closed and open in release 1.1
 =================================
 
-Every check of the sign-off command passes, and nothing is pending in
-sign-off. Every own check passes but the coupled timing check, which reads
-hold at FF 0.2 ps short on OpenROAD's extraction without the chip's buses
-(+3.3 ps with them switching), where sign-off reads +2.2 ps. A hold margin of
-5 ps in the ECO closed it on a scratch build that has not been through
-sign-off. One more item stays open: sign-off's static-drop check takes
+Every check of the sign-off command and every own check passes, and nothing
+is pending in sign-off. One item stays open: sign-off's static-drop check takes
 each gated SRAM at its Liberty power plus the locked 0.6 mW, below the 3 mW
 that the requirements set, and the locked limit can't be changed here. The
 project's ``make ir-sram`` takes each SRAM at 3 mW in its place. The known
 limits of release 1.0 (section 8) still hold; the hold slack at FF is now
-+2.2 ps, the clock uncertainty and derates of the grade unchanged.
++4.3 ps, the clock uncertainty and derates of the grade unchanged.
 
 5. Release 1.0
 ==============

@@ -118,6 +118,16 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows
      - 10,156
      - :doc:`run08_release`
+   * - 10
+     - as run 8
+     - release
+     - +24.6
+     - 0
+     - +4.3
+     - 0
+     - 0 in 66/330 windows
+     - 10,161
+     - :doc:`run08_release`
 
 2. Scoreboard depth
 ===================

@@ -1,5 +1,5 @@
 =============================================================
-Runs 8 and 9: cell and power recovery, release 1.1
+Runs 8 to 10: cell and power recovery, release 1.1
 =============================================================
 
 1. What was run
@@ -13,10 +13,34 @@ build gave SIGNOFF PASS with 29 checks passed and wrote runs/signoff.csv
 ``make signoff SIGNOFF_FLAGS=--record`` from an empty folder, as the previous
 build of that form (commit 57d0882, SIGNOFF PASS, 29 checks) failed two own
 checks (section 5) and the time left allowed one more run from an empty
-folder, which is run 9. Run 9 is the release run: ``make signoff
+folder, which is run 9. Run 9 is the first release run: ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean checkout of ce7b7d2, the
 commit that holds run 8's record, from an empty build folder, with every own
 check (runs/signoff/run09_summary.txt). Its final DEF equals that of run 8's build (SHA-256 beginning ``d8d1e3ae0d39853d``).
+
+Run 9 passed sign-off but missed the own coupled timing check by 0.2 ps of
+hold (section 5). Commit 1e5b854 raised the ECO's hold margin to 5 ps, and
+``make release`` wrote its views (commit 6fa80bc). Run 10 is the release run
+of release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
+of 6fa80bc from an empty build folder. It gave SIGNOFF PASS under the release
+bars with 30 checks passed, its figures within run 8's record and the nine
+committed views equal to the rebuilt ones, and every own check passed, the
+coupled timing check among them (runs/signoff/run10_summary.txt). Its figures
+differ from run 8's as listed below; every other table of this record is of
+run 8's layout.
+
+=============================  =========  =========
+Figure                         Run 8      Run 10
+=============================  =========  =========
+Setup slack, SS, sign-off      +24.8 ps   +24.6 ps
+Hold slack, FF, sign-off       +2.2 ps    +4.3 ps
+Placed cells                   54,603     54,689
+Hold cells                     1,814      1,900
+Cell area                      10,156     10,161 um2
+Power at TT, workload          24.09 mW   24.10 mW
+Coupled timing, hold at FF     (run 9)    +4.0, +3.7 and +5.2 ps
+IR drop, SRAMs at 3 mW (own)   (run 9)    1.34% VDD, 0.94% VSS
+=============================  =========  =========
 
 The analysis of release 1.0 that led to the changes is run 7
 (runs/run07_analysis.rst). The tables below compare release 1.0 (runs 5 and
@@ -61,10 +85,12 @@ Hold repair padded ends that met its margin. On global routes the margin of
 6 ps padded 1,948 ends where 32 missed. Every stage now repairs only ends under
 its margin (the router's own option, in tools/hooks/repair_hold.tcl): 6 ps at
 the tree on estimated wires, misses only on global routes, and 2 ps on
-extracted wires in the ECO. The 6 ps margin of the ECO was wrong for its
-purpose: release 1.0's flow read hold at FF within 0.2 ps of sign-off's (+9.3
-against +9.1 ps), and the clock uncertainty, derates and aging already stand
-in the check. The ECO also times FF on the plain extraction beside the buses'
+extracted wires in the ECO of run 8 (5 ps from run 10, section 1). Padding
+every end to 6 ps on extracted wires was wrong for the margin's purpose:
+release 1.0's flow read hold at FF within 0.2 ps of sign-off's (+9.3 against
++9.1 ps), and the clock uncertainty, derates and aging already stand in the
+check. The 5 ps of run 10 cover OpenROAD's extraction, which the own coupled
+timing check reads, and which gave hold up to 2.4 ps worse than the router's. The ECO also times FF on the plain extraction beside the buses'
 parasitics, since on those alone some data paths read up to 4 ps better than
 on the final extraction. The derates and uncertainties are unchanged.
 
@@ -190,13 +216,13 @@ The final layout is shown in doc/ame_layout.png.
   with them grounded, +3.3 ps with them switching, where sign-off read
   +2.2 ps. The ECO keeps 2 ps of hold margin on the router's extraction, and
   OpenROAD's reads up to 2.4 ps worse. A scratch build with 5 ps passed the
-  check (+4.0, +3.7 and +5.2 ps; 54,689 placed and 1,900 hold cells) but has
-  not been through sign-off.
+  check (+4.0, +3.7 and +5.2 ps; 54,689 placed and 1,900 hold cells), and
+  run 10 passed with it.
 * Run 8's record was written by a whole sign-off run on a build made stage by
   stage, not by ``make signoff`` from an empty folder; run 9 is the build from
   an empty folder.
-* Hold at FF is met by +2.2 ps, against +9.1 ps in release 1.0, since the ECO
-  now keeps 2 ps of margin on extracted wires. The clock uncertainty (8 ps
+* Hold at FF is met by +4.3 ps in run 10, against +9.1 ps in release 1.0,
+  since the ECO now keeps 5 ps of margin on extracted wires. The clock uncertainty (8 ps
   for hold), the derates and the aging term are unchanged.
 * The gate copies cost 1.7 mW of clock power for some 1,900 hold cells fewer;
   no layout with copies and a cheaper tree below them was tried.
