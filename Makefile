@@ -361,7 +361,6 @@ signoff:
 	run handoff-sdc       $(MAKE) --no-print-directory check-handoff-sdc; \
 	run reset-x           $(MAKE) --no-print-directory reset-x; \
 	run bench-depth24     $(MAKE) --no-print-directory bench-depth24; \
-	run ir-sram           $(MAKE) --no-print-directory ir-sram; \
 	exit $$status
 
 #---------------------------------------------------------------------------
@@ -391,7 +390,6 @@ doc/ame_placed.png: $(BUILD)/4_place.odb
 include tb/tb.mk
 -include scripts/coupling.mk
 -include scripts/records.mk
-include scripts/ir.mk
 
 #---------------------------------------------------------------------------
 # Clean

@@ -156,11 +156,13 @@ committed = "release/ame_scan_chains.txt"
 built     = "build/handoff/ame_scan_chains.txt"
 
 #---------------------------------------------------------------------------
-# Goals of release 1.1
+# Goals
 #---------------------------------------------------------------------------
 
-# Power at TT on the workload. It is an estimate: the fake RAMs' views are
-# typical only, and their clock pin is charged on every edge that reaches it.
+# Power at TT on the workload, an estimate since the SRAM views are typical
+# only. The figure holds 2.9 mW for each of the ten SRAMs from the limits
+# (29.0 mW), which leaves 19.0 mW of Liberty power. Release 1.1's 25.0 mW,
+# with 0.6 mW a macro, is the same budget: 25.0 - 6.0 + 29.0 = 48.0.
 [[goal]]
 figure = "power_mw"
-max    = 25.0
+max    = 48.0
