@@ -96,7 +96,8 @@ doc/ame_layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 # Layout checks
 #---------------------------------------------------------------------------
 
-.PHONY: check-m7 check-clock-layers clock-report vt-share scan-shift backend-checks
+.PHONY: check-m7 check-clock-layers clock-report vt-share scan-shift check-placed-gates
+.PHONY: backend-checks
 
 # The final stage writes the abstract; OpenROAD reads it back and lists
 # its shapes by layer.
@@ -127,7 +128,13 @@ scan-shift: $(BUILD)/8_final.odb $(SCAN_CHAINS)
 	    --kit-verilog $(KIT_VERILOG) --lef $(KIT_LEFS) \
 	    --sim '$(NETLIST_SIMULATE)' 2>&1 | tee $(CHECKS)/scan_shift.log
 
-backend-checks: check-m7 check-clock-layers clock-report vt-share scan-shift
+# Own placement check of the macro clock gates and their pin buffers, on
+# the layout after the tree
+check-placed-gates: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT) scripts/check_placed_gates.tcl 2>&1 | tee $(CHECKS)/placed_gates.log
+
+backend-checks: check-m7 check-clock-layers clock-report vt-share scan-shift check-placed-gates
 
 #---------------------------------------------------------------------------
 # Checks on bad inputs
@@ -224,4 +231,29 @@ $(1)-fails:
 endef
 $(foreach check,$(BAD_CHECKS),$(eval $(call must_fail,$(check))))
 
-bad-inputs-fail: $(addsuffix -fails,$(BAD_CHECKS))
+bad-inputs-fail: $(addsuffix -fails,$(BAD_CHECKS)) check-placed-gates-fails
+
+# Checks with two planted faults, which pass their -fails target only when
+# the check names both. FAULTS_ holds a pattern of each.
+
+.PHONY: check-placed-gates-bad check-placed-gates-fails
+
+check-placed-gates-bad: $(FINAL_DEF)
+	@mkdir -p $(BAD)
+	LAYOUT_DEF=$(FINAL_DEF) BAD_DEF=$(BAD)/macro_gate_moved.def $(LAYOUT) tests/cases/move_macro_gate.tcl
+	LAYOUT_DEF=$(BAD)/macro_gate_moved.def $(LAYOUT) scripts/check_placed_gates.tcl
+
+FAULTS_check-placed-gates := "^FAIL u_desc_table.u_table: gate .* from its planned place" \
+                             "^FAIL u_reply_gen.u_queue: pin buffer .* from the macro clock pin"
+
+define must_fail_twice
+$(1)-fails:
+	@mkdir -p $(BAD)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1)-bad > $(BAD)/$(1).log 2>&1; then \
+	    echo "$(1): the check passed a bad input, see $(BAD)/$(1).log"; exit 1; fi
+	@for fault in $(FAULTS_$(1)); do \
+	    grep -m 1 -E "$$$$fault" $(BAD)/$(1).log || \
+	    { echo "$(1): the check did not name the fault '$$$$fault', see $(BAD)/$(1).log"; exit 1; }; done
+	@echo "$(1): fails on its bad input as it must"
+endef
+$(foreach check,check-placed-gates,$(eval $(call must_fail_twice,$(check))))
