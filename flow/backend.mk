@@ -97,7 +97,7 @@ doc/ame_layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 #---------------------------------------------------------------------------
 
 .PHONY: check-m7 check-clock-layers clock-report vt-share scan-shift check-placed-gates
-.PHONY: backend-checks
+.PHONY: scan-enable-timing backend-checks
 
 # The final stage writes the abstract; OpenROAD reads it back and lists
 # its shapes by layer.
@@ -134,7 +134,30 @@ check-placed-gates: $(FINAL_DEF)
 	@mkdir -p $(CHECKS)
 	LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT) scripts/check_placed_gates.tcl 2>&1 | tee $(CHECKS)/placed_gates.log
 
-backend-checks: check-m7 check-clock-layers clock-report vt-share scan-shift check-placed-gates
+# Scan enable into every test-enable and scan-enable pin, in shift mode
+# with the tester's budget. One OpenROAD session a corner, as sign-off
+# times the block, on the hand-off parasitics. $(1) folder, $(2) corners,
+# $(3) case file.
+SCAN_ENABLE         := $(CHECKS)/scan_enable
+SCAN_ENABLE_SESSION := $(OPENROAD) -threads $(THREADS) scripts/scan_enable_timing.tcl
+
+define scan_enable_run
+	@mkdir -p $(1)
+	@status=0; for corner in $(2); do \
+	    TIMING_CORNER=$$corner TIMING_DEF=$(FINAL_DEF) \
+	        TIMING_SPEF=$(COUPLED)/final/$$(echo $$corner | tr a-z A-Z).spef \
+	        TIMING_REPORT=$(1)/$$corner.rpt TIMING_CASE=$(3) \
+	        $(SCAN_ENABLE_SESSION) > $(1)/$$corner.log 2>&1 || status=1; \
+	    grep "^scan_enable_timing: " $(1)/$$corner.log || status=1; \
+	    grep -q "^scan_enable_timing: PASS" $(1)/$$corner.log || status=1; \
+	done; exit $$status
+endef
+
+scan-enable-timing: $(FINAL_DEF) $(FINAL_SPEFS)
+	$(call scan_enable_run,$(SCAN_ENABLE),ss ff,)
+
+backend-checks: check-m7 check-clock-layers clock-report vt-share scan-shift check-placed-gates \
+    scan-enable-timing
 
 #---------------------------------------------------------------------------
 # Checks on bad inputs
@@ -231,12 +254,12 @@ $(1)-fails:
 endef
 $(foreach check,$(BAD_CHECKS),$(eval $(call must_fail,$(check))))
 
-bad-inputs-fail: $(addsuffix -fails,$(BAD_CHECKS)) check-placed-gates-fails
+bad-inputs-fail: $(addsuffix -fails,$(BAD_CHECKS)) check-placed-gates-fails scan-enable-timing-fails
 
 # Checks with two planted faults, which pass their -fails target only when
 # the check names both. FAULTS_ holds a pattern of each.
 
-.PHONY: check-placed-gates-bad check-placed-gates-fails
+.PHONY: check-placed-gates-bad check-placed-gates-fails scan-enable-timing-bad scan-enable-timing-fails
 
 check-placed-gates-bad: $(FINAL_DEF)
 	@mkdir -p $(BAD)
@@ -245,6 +268,12 @@ check-placed-gates-bad: $(FINAL_DEF)
 
 FAULTS_check-placed-gates := "^FAIL u_desc_table.u_table: gate .* from its planned place" \
                              "^FAIL u_reply_gen.u_queue: pin buffer .* from the macro clock pin"
+
+scan-enable-timing-bad: $(FINAL_DEF) $(FINAL_SPEFS)
+	$(call scan_enable_run,$(BAD)/scan_enable,ss,tests/cases/scan_enable_late.tcl)
+
+FAULTS_scan-enable-timing := "FAIL at SS, setup of scan_en (rise|fall) at macro clock gate TE: slack -" \
+                             "FAIL at SS, (setup|hold) of scan_en (rise|fall) untimed at u_desc_table.u_table.u_macro_gate.u_cell/SE"
 
 define must_fail_twice
 $(1)-fails:
@@ -256,4 +285,4 @@ $(1)-fails:
 	    { echo "$(1): the check did not name the fault '$$$$fault', see $(BAD)/$(1).log"; exit 1; }; done
 	@echo "$(1): fails on its bad input as it must"
 endef
-$(foreach check,check-placed-gates,$(eval $(call must_fail_twice,$(check))))
+$(foreach check,check-placed-gates scan-enable-timing,$(eval $(call must_fail_twice,$(check))))
