@@ -208,7 +208,7 @@ acted on, the row says so.
      - medium
      - In scan shift every gate passes every edge. The boundary between shift and capture cannot glitch, provided ``scan_en`` settles a setup time before the capture edge at each gate's test-enable pin, and the macro input hold in shift mode moves with the gate's delay.
      - Not acted on in this change. The setup and hold of ``scan_en`` at the ten test-enable pins are left to the shift-mode timing of the next layout.
-     - Not covered. No shift-mode timing report was run for this change.
+     - ``make scan-enable-timing`` (scripts/scan_enable_timing.tcl, part of ``make backend-checks``) times ``scan_en`` on the final layout with the hand-off parasitics, in one OpenROAD session at SS and one at FF. The shift mode's constraints are read with the enable freed and given the tester's budget (input delay 2.0 ns, minimum 0) on both clocks. Both edges of the enable, falling into capture and rising back into shift, are timed for setup and hold at the ten gates' test-enable pins, at the other 701 clock gates' and at the 16,141 scan flip-flops' scan-enable pins. The check fails on a negative slack, on an untimed pin of any of these groups, or on a driver of the enable's tree without parasitics. Its reports are build/ame/checks/scan_enable/ss.rpt and ff.rpt, with a row for each of the ten pins. On the final layout of commit 3b6c1df it passed, and the worst slacks at the ten test-enable pins were +7,048 ps for setup and +266 ps for hold at SS, and +7,500 ps and +140 ps at FF. The scan flip-flops kept +59.3 ps of hold at SS and +28.1 ps at FF. ``make scan-enable-timing-fails`` passes only when the check fails on an input delay of 9.9 ns, naming the negative slack at the gates, and on a false path to the descriptor table gate's pin, naming it untimed. The macro input hold in shift mode is not reported by this check and is left to sign-off's shift-mode timing.
    * - G6
      - medium
      - The enable reaches the gate's clock pin earlier than the registers that launch it, and the ideal-clock slacks in specification 5.1 leave out the skew, the tree after the gate and the derate. The review also doubted that an x1 gate drives a macro clock pin within the 50 ps clock slew limit, and found the bank 1 row out of pattern.
@@ -243,7 +243,7 @@ acted on, the row says so.
      - low
      - The placement of each gate beside its macro was enforced by nothing visible, and the change edited the RTL after the freeze without an ECO patch.
      - Not acted on in this change. The review could not tell whether the change was asked for as an ECO.
-     - Not covered.
+     - ``make check-placed-gates`` (scripts/check_placed_gates.tcl, an own placement check, part of ``make backend-checks``) reads the layout after the clock tree. For each of the ten macros it requires exactly one pin buffer (``macro_clock*``) alone on the clock pin and the macro's own gate alone behind it. The gate must lie within ten rows (2.7 um) of its planned place halfway between its tap and the pin, and the buffer within 4.7 um of the pin (the 2.0 um macro halo and the same allowance). Both must stand on a row, outside every macro and clear of every other cell. A midpoint can fall on a macro, so the planned place is the row spot nearest to it. The log is build/ame/checks/placed_gates.log. On the final layout of commit 3b6c1df every item passed, with the gates 0.04 to 0.84 um from their planned places and the buffers 2.14 to 2.50 um from their pins. ``make check-placed-gates-fails`` moves the descriptor table's gate 30 um and the reply queue's pin buffer 10 um and passes only when the check names both. The check holds the clock-tree stage's plan (halfway, five levels above the leaf, with a pin buffer), while the specification, section 5.1, still places the gate at the pin four levels up. The RTL change after the freeze still has no ECO patch, and that part of the finding is not covered.
 
 Two further points of the review name no case. The commit of the change is
 9aac3d7 ("Gate every SRAM macro's clock by its chip enable"), as the
