@@ -1,6 +1,6 @@
 #===========================================================================
 # move_macro_gate.tcl
-# Copy of a layout with a macro clock gate and pin buffer moved
+# Layout with a macro clock gate and its pin buffer moved
 #===========================================================================
 
 # A bad input for the macro gate placement check. The descriptor table's
