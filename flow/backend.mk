@@ -96,7 +96,7 @@ doc/ame_layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 # Layout checks
 #---------------------------------------------------------------------------
 
-.PHONY: check-m7 check-clock-layers clock-report vt-share scan-shift backend-checks
+.PHONY: check-m7 check-clock-layers trunk-guard clock-report vt-share scan-shift backend-checks
 
 # The final stage writes the abstract; OpenROAD reads it back and lists
 # its shapes by layer.
@@ -108,6 +108,11 @@ check-m7: $(FINAL_GDS) $(BUILD)/8_final.odb
 check-clock-layers: $(FINAL_DEF)
 	@mkdir -p $(CHECKS)
 	LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_ENV) $(LAYOUT) scripts/clock_layers.tcl 2>&1 | tee $(CHECKS)/clock_layers.log
+
+# The guard that the route and ECO stages run after each detailed route
+trunk-guard: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_ENV) $(LAYOUT) scripts/trunk_guard.tcl 2>&1 | tee $(CHECKS)/trunk_guard.log
 
 clock-report: $(FINAL_DEF) $(VIEWS)/ame_ss.lib
 	@mkdir -p $(CHECKS)
@@ -138,8 +143,8 @@ backend-checks: check-m7 check-clock-layers clock-report vt-share scan-shift
 # targets pass only when the check fails there.
 
 BAD_CHECKS      := check-m7 check-m7-abstract check-m7-abstract-empty check-m7-abstract-cut \
-                   check-clock-layers check-clock-layers-m7 clock-report vt-share scan-shift \
-                   scan-shift-order
+                   check-clock-layers check-clock-layers-m7 trunk-guard trunk-guard-m7 \
+                   clock-report vt-share scan-shift scan-shift-order
 
 .PHONY: $(addsuffix -bad,$(BAD_CHECKS)) $(addsuffix -fails,$(BAD_CHECKS)) bad-inputs-fail
 
@@ -172,6 +177,16 @@ check-clock-layers-m7-bad: $(FINAL_DEF)
 	@mkdir -p $(BAD)
 	python3 tests/cases/move_trunk_segment.py $(FINAL_DEF) $(BAD)/trunk_on_m7.def M7
 	LAYOUT_DEF=$(BAD)/trunk_on_m7.def $(LAYOUT_ENV) $(LAYOUT) scripts/clock_layers.tcl
+
+trunk-guard-bad: $(FINAL_DEF)
+	@mkdir -p $(BAD)
+	python3 tests/cases/move_trunk_segment.py $(FINAL_DEF) $(BAD)/trunk_on_m3.def M3
+	LAYOUT_DEF=$(BAD)/trunk_on_m3.def $(LAYOUT_ENV) $(LAYOUT) scripts/trunk_guard.tcl
+
+trunk-guard-m7-bad: $(FINAL_DEF)
+	@mkdir -p $(BAD)
+	python3 tests/cases/move_trunk_segment.py $(FINAL_DEF) $(BAD)/trunk_on_m7.def M7
+	LAYOUT_DEF=$(BAD)/trunk_on_m7.def $(LAYOUT_ENV) $(LAYOUT) scripts/trunk_guard.tcl
 
 clock-report-bad: $(FINAL_DEF)
 	@mkdir -p $(BAD)
@@ -206,6 +221,8 @@ FAULT_check-m7-abstract-empty := has no M7 obstruction or pin
 FAULT_check-m7-abstract-cut   := is discarded due to errors
 FAULT_check-clock-layers      := below M5 away from its pins
 FAULT_check-clock-layers-m7   := um above M6
+FAULT_trunk-guard             := off M5-M6 on M3
+FAULT_trunk-guard-m7          := off M5-M6 on M7
 FAULT_clock-report            := from the mean, 1 over
 FAULT_vt-share                := vt_share: FAIL
 FAULT_scan-shift              := is cut at net
