@@ -165,6 +165,11 @@ The project's own models and runs found the cases below.
      - A register-port reset while a ``DESC_COMMIT`` waited for a receive cycle left the core executing it. The next access was blocked until the commit's grant and then took the commit's acknowledge, so an ``ID`` read returned 0, a ``DESC_DATA0`` write was acknowledged and dropped, and the restaged commit wrote old and new words together.
      - The core finishes an access only while its synchronized request stands, and abandons one whose request falls first. The register side keeps its request low for three ``reg_clk`` cycles after its reset (interface, section 6)
      - ``test=reg_reset`` (a commit cut while held notifications back up the receive side, read first and writes first; cover ``reg_reset_in_access``)
+   * - P5
+     - medium
+     - In a build of commit 57d0882 the route stage gave the output net of a clock gate copy (``_17063__copy5``) 0.16 um of M7 beside the gate's pin, on a free track 32 nm from a reserved one. The router lets the way into a pin leave a net's layers and counted the net within them, and the ECO looked for trunk wire below M5 only, so the clock layer report on the final layout was the first to fail.
+     - The trunk rule asks for 96 nm of spacing on M7, which no place between two reserved tracks leaves (specification 7). The route and ECO stages route again every trunk with wire above M6 or below M5 away from a pin, and the ECO stops the flow if one remains
+     - ``make check-clock-layers``; ``make trunk-guard-m7-fails``; the route stage run again on the 57d0882 tree (*Redwing-AME dispatch engine: clock trunk on M7*, section 3)
 
 4. Findings on the macro clock gates
 ====================================

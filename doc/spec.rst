@@ -393,7 +393,16 @@ on M5. They keep off M7, because every free M7 track lies 32 nm from a chip
 bus wire: with those wires switching, trunks with 40 to 90 um of M7 broke the
 clock slew limit. M6 keeps minimum spacing: with double spacing there, the
 trees of the scoreboard's 32 entry clock gates, which start from one spot,
-found too few M6 tracks and 29 trunk nets fell to M4. A project report lists
+found too few M6 tracks and 29 trunk nets fell to M4. On M7 the rule asks for
+96 nm of spacing. A wire midway between two reserved tracks has 64 nm on
+either side, so a trunk wire that keeps the rule has no place on M7.
+
+The router's layer range does not bind the way into a pin, which may leave it
+upwards as well as down. After each detailed route, the route and ECO stages
+therefore read every trunk's wires and route again any trunk with wire or a
+via above M6, or with wire below M5 farther than 1 um from its pins, together
+with the clock nets within 2 um of the stray shape. The ECO stops the flow if
+a trunk is still off M5 and M6 after three rounds. A project report lists
 clock wire length by layer and fails on trunk wire below M5 away from a pin
 or above M6. Leaf nets may use any layer. Clock slew is at most 50 ps and data
 slew at most 100 ps.
