@@ -100,16 +100,11 @@ this corner.
 
 The router lets the way into a pin leave a net's layer range, upwards as
 well as down, and counted this net within it. Its own report of the ranges
-on ``6_route.odb`` reads:
-
-::
-
-    _17063__copy5 M5-M6 0.000 2.268 - - - met
-    clknet_0__17058__copy6 M5-M6 0.144 51.580 - - - off_layers
-    clknet_0__17061__copy3 M5-M6 0.210 55.864 - - - off_layers
-    clknet_3_9__f_clk_tree14268 M5-M6 0.024 39.056 - - - off_layers
-
-The route log warned of those three other nets only. The ECO's guard then
+on ``6_route.odb`` gave the net no wire off its layers, and named three
+other trunks as off them (``clknet_0__17058__copy6``,
+``clknet_0__17061__copy3`` and ``clknet_3_9__f_clk_tree14268``), which were
+also the only ones that the route log warned of. The report's lines stand in
+*Tools of the dispatch engine*, section 4. The ECO's guard then
 looked for trunk wire below M5 alone: it routed ``clknet_0__17061__copy3``
 and ``clknet_0__17086__copy3`` again, and never looked above M6. The trunk
 rule had the default M7 spacing, so the piece kept the rule as well. The
