@@ -17,10 +17,10 @@
 # in this mode.
 #
 # clock    corner    mean   early    late  reference register
-# clk      SS       279.5   244.1   314.9  u_engine.u_scoreboard.g_entry[26].address[9]$_DFF_P_/CLK
-# clk      FF       165.4   146.7   184.1  u_slot_list.free[139]$_DFFE_PP_/CLK
-# reg_clk  SS       184.6   163.1   205.7  u_reg_port.held_data[17]$_DFF_P_/CLK
-# reg_clk  FF       107.1    94.0   118.5  u_reg_port.held_data[11]$_DFF_P_/CLK
+# clk      SS       279.5   244.4   314.7  u_engine.u_scoreboard.g_entry[22].data[16]$_DFF_P_/CLK
+# clk      FF       165.4   145.7   185.1  u_engine.u_scoreboard.g_entry[6].address[36]$_DFF_P_/CLK
+# reg_clk  SS       184.7   163.0   205.6  u_reg_port.held_data[17]$_DFF_P_/CLK
+# reg_clk  FF       107.2    94.0   118.6  u_reg_port.held_data[11]$_DFF_P_/CLK
 
 #---------------------------------------------------------------------------
 # Clocks
@@ -59,37 +59,37 @@ set_load 4 [all_outputs]
 #---------------------------------------------------------------------------
 
 # Receive and reply streams
-set_input_delay  -clock clk     -max   654.1 [get_ports {reply_tready rx_tdata[*] rx_tlast \
+set_input_delay  -clock clk     -max   655.1 [get_ports {reply_tready rx_tdata[*] rx_tlast \
     rx_tvalid}]
-set_input_delay  -clock clk     -min   146.7 [get_ports {reply_tready rx_tdata[*] rx_tlast \
+set_input_delay  -clock clk     -min   145.7 [get_ports {reply_tready rx_tdata[*] rx_tlast \
     rx_tvalid}]
-set_output_delay -clock clk     -max   285.9 [get_ports {reply_tdata[*] reply_tvalid rx_tready}]
-set_output_delay -clock clk     -min  -146.7 [get_ports {reply_tdata[*] reply_tvalid rx_tready}]
+set_output_delay -clock clk     -max   284.9 [get_ports {reply_tdata[*] reply_tvalid rx_tready}]
+set_output_delay -clock clk     -min  -145.7 [get_ports {reply_tdata[*] reply_tvalid rx_tready}]
 
 # Atomic-cache port
-set_input_delay  -clock clk     -max   714.1 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
+set_input_delay  -clock clk     -max   715.1 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
     ac_rsp_valid}]
-set_input_delay  -clock clk     -min   146.7 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
+set_input_delay  -clock clk     -min   145.7 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
     ac_rsp_valid}]
-set_output_delay -clock clk     -max   345.9 [get_ports {ac_req_addr[*] ac_req_data[*] \
+set_output_delay -clock clk     -max   344.9 [get_ports {ac_req_addr[*] ac_req_data[*] \
     ac_req_tag[*] ac_req_valid ac_req_write ac_rsp_ready}]
-set_output_delay -clock clk     -min  -146.7 [get_ports {ac_req_addr[*] ac_req_data[*] \
+set_output_delay -clock clk     -min  -145.7 [get_ports {ac_req_addr[*] ac_req_data[*] \
     ac_req_tag[*] ac_req_valid ac_req_write ac_rsp_ready}]
 
 # Host notifications and argument reads
-set_input_delay  -clock clk     -max   774.1 [get_ports {host_arg_req_half host_arg_req_release \
+set_input_delay  -clock clk     -max   775.1 [get_ports {host_arg_req_half host_arg_req_release \
     host_arg_req_slot[*] host_arg_req_valid host_arg_rsp_ready host_ntf_ready}]
-set_input_delay  -clock clk     -min   146.7 [get_ports {host_arg_req_half host_arg_req_release \
+set_input_delay  -clock clk     -min   145.7 [get_ports {host_arg_req_half host_arg_req_release \
     host_arg_req_slot[*] host_arg_req_valid host_arg_rsp_ready host_ntf_ready}]
-set_output_delay -clock clk     -max   405.9 [get_ports {host_arg_req_ready host_arg_rsp_data[*] \
+set_output_delay -clock clk     -max   404.9 [get_ports {host_arg_req_ready host_arg_rsp_data[*] \
     host_arg_rsp_error host_arg_rsp_valid host_ntf_data[*] host_ntf_valid}]
-set_output_delay -clock clk     -min  -146.7 [get_ports {host_arg_req_ready host_arg_rsp_data[*] \
+set_output_delay -clock clk     -min  -145.7 [get_ports {host_arg_req_ready host_arg_rsp_data[*] \
     host_arg_rsp_error host_arg_rsp_valid host_ntf_data[*] host_ntf_valid}]
 
 # Register port
-set_input_delay  -clock reg_clk -max  5118.5 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
+set_input_delay  -clock reg_clk -max  5118.6 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
 set_input_delay  -clock reg_clk -min    94.0 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
-set_output_delay -clock reg_clk -max  4881.5 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -max  4881.4 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay -clock reg_clk -min   -94.0 [get_ports {reg_ack reg_rdata[*]}]
 
 #---------------------------------------------------------------------------
@@ -97,21 +97,21 @@ set_output_delay -clock reg_clk -min   -94.0 [get_ports {reg_ack reg_rdata[*]}]
 #---------------------------------------------------------------------------
 
 # Chain 16 is the register-port chain; chains 0 to 15 are on the core clock.
-set_input_delay  -clock clk     -max  2184.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
+set_input_delay  -clock clk     -max  2185.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
     scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay  -clock clk     -min   146.7 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
+set_input_delay  -clock clk     -min   145.7 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
     scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_output_delay -clock clk     -max  1815.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+set_output_delay -clock clk     -max  1814.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock clk     -min  -146.7 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+set_output_delay -clock clk     -min  -145.7 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay  -clock reg_clk -max  2118.5 [get_ports {scan_in[16]}]
+set_input_delay  -clock reg_clk -max  2118.6 [get_ports {scan_in[16]}]
 set_input_delay  -clock reg_clk -min    94.0 [get_ports {scan_in[16]}]
-set_output_delay -clock reg_clk -max  1881.5 [get_ports {scan_out[16]}]
+set_output_delay -clock reg_clk -max  1881.4 [get_ports {scan_out[16]}]
 set_output_delay -clock reg_clk -min   -94.0 [get_ports {scan_out[16]}]
 
 # The tester drives and reads the scan ports only in shift mode, at 100 MHz,

@@ -17,10 +17,10 @@
 # in this mode.
 #
 # clock    corner    mean   early    late  reference register
-# clk      SS       287.3   251.6   323.0  u_engine.u_scoreboard.entry_valid[10]$_DFF_P_/CLK
-# clk      FF       171.9   152.6   191.2  u_reply_gen.prefetch_read_pointer[1]$_DFF_P_/CLK
-# reg_clk  SS       189.6   168.6   210.4  u_reg_port.request_level$_DFF_P_/CLK
-# reg_clk  FF       112.4   100.3   124.3  u_reg_port.request_level$_DFF_P_/CLK
+# clk      SS       287.3   253.0   321.5  u_slot_list.free[32]$_DFFE_PP_/CLK
+# clk      FF       171.9   151.6   192.0  u_engine.u_scoreboard.released_last[30]$_DFF_P_/CLK
+# reg_clk  SS       189.9   168.9   210.7  u_reg_port.request_level$_DFF_P_/CLK
+# reg_clk  FF       112.6   100.5   124.5  u_reg_port.request_level$_DFF_P_/CLK
 
 #---------------------------------------------------------------------------
 # Clocks
@@ -59,44 +59,44 @@ set_load 4 [all_outputs]
 #---------------------------------------------------------------------------
 
 # Core interfaces
-set_input_delay  -clock clk     -max  2323.0 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
+set_input_delay  -clock clk     -max  2321.5 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
     ac_rsp_valid host_arg_req_half host_arg_req_release host_arg_req_slot[*] host_arg_req_valid \
     host_arg_rsp_ready host_ntf_ready reply_tready rx_tdata[*] rx_tlast rx_tvalid}]
-set_input_delay  -clock clk     -min   251.6 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
+set_input_delay  -clock clk     -min   253.0 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
     ac_rsp_valid host_arg_req_half host_arg_req_release host_arg_req_slot[*] host_arg_req_valid \
     host_arg_rsp_ready host_ntf_ready reply_tready rx_tdata[*] rx_tlast rx_tvalid}]
-set_output_delay -clock clk     -max  1677.0 [get_ports {ac_req_addr[*] ac_req_data[*] \
+set_output_delay -clock clk     -max  1678.5 [get_ports {ac_req_addr[*] ac_req_data[*] \
     ac_req_tag[*] ac_req_valid ac_req_write ac_rsp_ready host_arg_req_ready host_arg_rsp_data[*] \
     host_arg_rsp_error host_arg_rsp_valid host_ntf_data[*] host_ntf_valid reply_tdata[*] \
     reply_tvalid rx_tready}]
-set_output_delay -clock clk     -min  -251.6 [get_ports {ac_req_addr[*] ac_req_data[*] \
+set_output_delay -clock clk     -min  -253.0 [get_ports {ac_req_addr[*] ac_req_data[*] \
     ac_req_tag[*] ac_req_valid ac_req_write ac_rsp_ready host_arg_req_ready host_arg_rsp_data[*] \
     host_arg_rsp_error host_arg_rsp_valid host_ntf_data[*] host_ntf_valid reply_tdata[*] \
     reply_tvalid rx_tready}]
 
 # Register port
-set_input_delay  -clock reg_clk -max  2210.4 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
-set_input_delay  -clock reg_clk -min   168.6 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
-set_output_delay -clock reg_clk -max  1789.6 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -min  -168.6 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay  -clock reg_clk -max  2210.7 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
+set_input_delay  -clock reg_clk -min   168.9 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
+set_output_delay -clock reg_clk -max  1789.3 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -min  -168.9 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan chains: chain 16 is the register-port chain
-set_input_delay  -clock clk     -max  2323.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
+set_input_delay  -clock clk     -max  2321.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
     scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay  -clock clk     -min   251.6 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
+set_input_delay  -clock clk     -min   253.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
     scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_output_delay -clock clk     -max  1677.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+set_output_delay -clock clk     -max  1678.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock clk     -min  -251.6 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+set_output_delay -clock clk     -min  -253.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay  -clock reg_clk -max  2210.4 [get_ports {scan_in[16]}]
-set_input_delay  -clock reg_clk -min   168.6 [get_ports {scan_in[16]}]
-set_output_delay -clock reg_clk -max  1789.6 [get_ports {scan_out[16]}]
-set_output_delay -clock reg_clk -min  -168.6 [get_ports {scan_out[16]}]
+set_input_delay  -clock reg_clk -max  2210.7 [get_ports {scan_in[16]}]
+set_input_delay  -clock reg_clk -min   168.9 [get_ports {scan_in[16]}]
+set_output_delay -clock reg_clk -max  1789.3 [get_ports {scan_out[16]}]
+set_output_delay -clock reg_clk -min  -168.9 [get_ports {scan_out[16]}]
 
 #---------------------------------------------------------------------------
 # Resets
@@ -112,10 +112,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The bound above ignores the reference arrival that the source counts
 # in these outputs' delays. The numbers hold that arrival, so it comes
 # off the bound here.
-set_max_delay 9677.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_ports \
+set_max_delay 9678.5 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_ports \
     {ac_req_valid ac_rsp_ready host_arg_req_ready host_arg_rsp_valid host_ntf_valid reply_tvalid \
     rx_tready}]
-set_max_delay 9789.6 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_ports \
+set_max_delay 9789.3 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_ports \
     {reg_ack}]
 
 # No hold check into a synchronizer on an asynchronous reset.
