@@ -304,17 +304,19 @@ the shifting registers. The macros' contents are not kept through scan shift.
 In capture, with ``scan_en`` at 0, the gates follow ``ce_in`` as in functional
 mode.
 
-The clock tree places each gate at its macro's clock pin and hangs it on the
-register tree four buffer levels above the nearest leaf of ungated registers.
-The gate and its wire to the macro take the place of part of those four
+The clock tree hangs each gate on the register tree five buffer levels above
+the nearest leaf of ungated registers, places it halfway between that tap and
+the macro's clock pin, and drives the pin through a BUFx16f placed beside it.
+The gate, the pin buffer and their wires take the place of part of those five
 levels, so the macro is clocked ahead of the registers that drive and take its
-pins. The gate's delay is counted once, inside that lead, which has the effects
-below.
+pins. The layout may size the gate's cell up (``ICGx5_ASAP7_75t_R`` in the
+final layout). The gate's delay is counted once, inside that lead, which has
+the effects below.
 
 * The latch takes ``ce_in`` during the low phase, so ``ce_in`` must settle a
   setup time before the rising edge at the gate's clock pin. That pin is
-  reached earlier than the registers that launch the enable, by the four
-  buffer levels, so the enable loses that time for setup and gains it for hold.
+  reached earlier than the registers that launch the enable, by part of the
+  five buffer levels, so the enable loses that time for setup and gains it for hold.
 * The macro's address, data and enable pins are launched after the macro's
   clock edge, so they gain the lead for hold and lose it for setup. Hold is the
   tighter check at these pins, because the macro's hold time is long.
