@@ -54,7 +54,8 @@ model = ["model/sram/fakeram7_64x256.v"]
 top       = "ame_tb"
 files     = ["model/ame_model.sv", "tb/ame_tb_pkg.sv", "tb/ame_gate_checker.sv",
              "tb/ame_covers.sv", "tb/ame_binds.sv", "tb/ame_tb.sv"]
-plusargs  = ["+test=hazard", "+test=counterexamples", "+test=reply", "+test=slots", "+test=reg_reset"]
+plusargs  = ["+test=hazard", "+test=counterexamples", "+test=reply", "+test=slots", "+test=reg_reset",
+             "+test=reset_commit"]
 timescale = "1ns/1ps"
 
 #---------------------------------------------------------------------------

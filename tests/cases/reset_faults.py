@@ -5,9 +5,11 @@
 #===========================================================================
 
 # reset_faults.py CASE RTL_DIR COPY_DIR copies the RTL and makes one change.
-# enable_unreset takes the reply queue's fill count, from which its macro's
-# chip enable is decoded, out of the core reset, so that enable is unknown
-# once the resets have acted.
+# request_cleared clears the core's register request synchronizer with the
+# core reset, so a commit held across a core reset writes the table two
+# cycles later than the design allows. enable_unreset takes the reply
+# queue's fill count, from which its macro's chip enable is decoded, out of
+# the core reset, so that enable is unknown once the resets have acted.
 
 import os
 import shutil
@@ -15,9 +17,12 @@ import sys
 
 # case: (file, text, replacement)
 CASES = {
-    "enable_unreset": ("ame_reply_gen.sv",
-                       "      stored         <= 7'd0;\n",
-                       ""),
+    "request_cleared": ("ame_registers.sv",
+                        ".data_in  (request_level),",
+                        ".data_in  (request_level && !core_reset),"),
+    "enable_unreset":  ("ame_reply_gen.sv",
+                        "      stored         <= 7'd0;\n",
+                        ""),
 }
 
 

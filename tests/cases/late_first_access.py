@@ -1,0 +1,30 @@
+#!/usr/bin/env python3
+#===========================================================================
+# late_first_access.py
+# Testbench copy that offers one access a cycle after a reset
+#===========================================================================
+
+# late_first_access.py CASE BENCH COPY copies the testbench and delays the
+# accesses that the bench offers in the first cycle after a reset by one
+# cycle. core_drive starts every core-side driver only once the bench has
+# seen the core out of reset. cache_sink does so for ac_req_ready alone.
+
+import sys
+
+# case: (text, replacement)
+CASES = {
+    "core_drive": ("    if (core_drive) begin\n      drive_rx();\n",
+                   "    if (core_active) begin\n      drive_rx();\n"),
+    "cache_sink": ("    cache_ready_q <= chance(cache_ready_percent) && ",
+                   "    cache_ready_q <= chance(cache_ready_percent) && core_active && "),
+}
+
+case, source, target = sys.argv[1:4]
+if case not in CASES:
+    sys.exit(f"late_first_access: no case {case}")
+text, replacement = CASES[case]
+content = open(source).read()
+if content.count(text) != 1:
+    sys.exit(f"late_first_access: the text of {case} is not in {source} once")
+open(target, "w").write(content.replace(text, replacement))
+print(f"late_first_access: {case} changed in {target}")
