@@ -75,7 +75,8 @@
    "+test=core_reset",
    "+test=reg_reset",
    "+test=counterexamples",
-   "+test=test_mode"
+   "+test=test_mode",
+   "+test=input_delay"
   ],
   "timescale": "1ns/1ps"
  },
