@@ -197,13 +197,13 @@ acted on, the row says so.
    * - G3
      - medium
      - A write in the first cycle after a core reset. Only a descriptor commit can occur there, because the register port's request is held through a core reset. The review asked for a commit pending across a core reset, read back afterwards.
-     - None in the design, which holds. No run was added, because the testbench is locked.
-     - ``test=core_reset`` holds a descriptor commit pending across a core reset and sends messages with the new descriptor afterwards, which the reference model checks. A probe of that run on a scratch copy of the RTL (not committed) put the table write in the second cycle after the core left reset and the first lookup of that handler about 54 cycles later. A write in the first cycle itself is not covered.
+     - None in the design, which holds. No macro can be written in the first cycle. The core reset clears the register file's access sequence, so a commit whose request reached the core in reset copies its fields in the first cycle and writes the table in the second, the earliest cycle that the design allows. The run that the review asked for was added, with the write asserted in that cycle.
+     - ``test=reset_commit`` (extra bench and ``make bench``): four commits held across core resets of 20 to 150 cycles in mid-traffic, with the handler's header, a host read and a cache response offered in the first cycle after each reset, and messages to the handler after each ``reg_ack``, which the reference model checks. A checker bound to the table fails the run unless the write lands in the second cycle, and its covers require the 4 writes there and 4 lookups of the header in the third (``reset_commit_write``, ``reset_commit_read``). On a copy of the RTL that clears the request synchronizer with the core reset, the run fails with ``BENCH FAIL table write after the core reset: handler 233 written in cycle 4, handler 233 expected in cycle 2`` (``make first-cycle-negative``). The design's own bench cannot bind, so sign-off's own bench does not hold this run.
    * - G4
      - medium
      - An unknown ``ce_in`` after reset puts an X on a gated clock net. The banks' enables are qualified by their valids, but the reply queue's needs ``push_valid`` known and the table's needs ``lookup_valid`` and ``commit_valid`` known.
-     - Not acted on. The review asked that the four-state reset run also check the ten ``ce_in`` nets, and that run is part of the locked testbench.
-     - ``make reset-x`` checks the control outputs only, and passes. The ten enables themselves are not checked.
+     - The four-state reset run now requires the ten enables (the enable of each wrapper's ``u_macro_gate``) and the ten gated clocks known once both resets have acted.
+     - ``make reset-x`` samples each enable at every rising edge and each gated clock in every high phase, and passes with 272 samples. ``make reset-x-negative`` fails on a copy of the RTL whose reply queue count is left out of reset, first at 28.8 ns while the core is still in reset (``unknown at 28812: chip enable of the reply queue x``), with ``RESET-X FAIL: 272 unknown macro enable or gated clock samples``. That copy fails the control-output check too, but only after the reset has ended.
    * - G5
      - medium
      - In scan shift every gate passes every edge. The boundary between shift and capture cannot glitch, provided ``scan_en`` settles a setup time before the capture edge at each gate's test-enable pin, and the macro input hold in shift mode moves with the gate's delay.

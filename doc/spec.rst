@@ -506,3 +506,114 @@ design review table (*Redwing-AME dispatch engine: design review*). Two Murphi
 models (model/) check the message protocol with the atomic cache and the
 scoreboard pipeline, cycle by cycle, before the scoreboard RTL; they are
 described in *Redwing-AME dispatch engine: protocol models*.
+
+10.1 Testbench runs
+-------------------
+
+A run is named by its plusargs. The design's own bench is the one that the
+sign-off command builds from design.json, without binds, and it alone counts
+for mutants at a release. The sign-off extra bench adds the bound checkers and
+covers. ``make bench`` runs every run in Verilator with the binds, and
+``make bench-four-state`` runs them in four states. The runs are listed below.
+
+=========================  ===========  ==================================================
+Run                        Sign-off     Content
+=========================  ===========  ==================================================
+``test=workload``          own          rates and dispatch latency (section 4.6)
+``test=random``, seed 1,2  own          every handler kind and operation under back-pressure
+``test=hazard``            own, extra   same-word hazards around a stalled request port
+``test=reply``             own, extra   reply back-pressure, credits and reply age
+``test=slots``             own, extra   receive gaps, slot reuse, table writes in a hold
+``test=errors``            own          error cases, host misuse, stray responses, registers
+``test=core_reset``        own          core resets with a commit pending, in mid-traffic
+                                        and between argument beats
+``test=reg_reset``         own, extra   register-port resets that cut accesses
+``test=counterexamples``   own, extra   scoreboard cases of the protocol models
+``test=test_mode``         own          both resets in test mode
+``test=reset_commit``      extra        commits held across core resets (section 10.2)
+``test=reg_first_cycle``   none         accesses after register-port resets (section 10.2)
+``test=input_delay``       own          core inputs at their external delays (section 10.3)
+=========================  ===========  ==================================================
+
+10.2 First cycle after a reset
+------------------------------
+
+In the first cycle after a reset ends, the ports of that domain take
+transfers as usual (interface, section 6). In the runs below the reset comes
+in mid-traffic, every input port of the domain is offered a transfer in that
+cycle, and a bench check fails the run when the transfer is not made (on the
+register port, when ``reg_req`` is not up). The output ports cannot carry a
+transfer in that cycle, because the reset empties everything behind them, and
+for them the check is that the bench's sink is ready. The checks are listed
+below.
+
+==============================  ========================  ==========================================
+Ports                           Runs                      Checked in the first cycle
+==============================  ========================  ==========================================
+``rx_*``, ``host_arg_req_*``,   ``test=core_reset``,      beat, host read and cache response taken
+``ac_rsp_*``                    ``test=test_mode``,
+                                ``test=reset_commit``
+``reply_*``, ``host_ntf_*``     the same                  ``reply_tready`` and ``host_ntf_ready`` high
+``ac_req_*``,                   ``test=reset_commit``     ``ac_req_ready`` and ``host_arg_rsp_ready``
+``host_arg_rsp_*``                                        high
+``reg_req``, ``reg_we``,        ``test=reg_first_cycle``  ``reg_req`` high after each of six resets,
+``reg_addr``, ``reg_wdata``                               four of them cutting an access
+``reg_ack``, ``reg_rdata``      none                      an access takes about ten cycles
+==============================  ========================  ==========================================
+
+No macro can be written in the first cycle after a core reset, because every
+write to a macro comes from a register that the reset clears. A descriptor
+commit whose request
+reached the core in reset copies its fields in the first cycle and writes the
+table in the second, because the reset clears the register file's access
+sequence. ``test=reset_commit`` holds four commits across core resets of 20
+to 150 cycles, offers the handler's header in the first cycle and checks
+messages to the handler after each ``reg_ack``. A checker bound to the table
+fails the run unless each write lands in the second cycle, and its covers
+require the four writes and the header's four lookups in the third cycle, the
+cycle after the write.
+
+The four-state reset run (``make reset-x``) also requires the enable and the
+gated clock of each of the ten macro clock gates (section 5.1) to be known
+from the time both resets have acted. An enable is sampled at every rising
+edge, and a gated clock in every high phase.
+
+10.3 Inputs at their external delays
+------------------------------------
+
+``test=input_delay`` presents every core input at its external delay from
+section 8 (470, 530 and 590 ps after the rising edge). At 1.176 ns the host
+ports' 590 ps lands after the falling edge, so logic that loads on the
+falling edge takes the host's inputs of the previous cycle. The run catches
+the mutant of sign-off's draw that inverts the clock pin of the gate of the
+host read's response entry 0, which every other run of the own bench passes.
+Sign-off's mutant check (``signoff run --only mutants``) catches 30 of 30
+drawn mutants with the own bench alone on commit 23bd0ff, which adds the run,
+and caught 29 of 30 on commit 3b6c1df before it. Only the host ports' delay is past the falling
+edge, so a register on the falling edge that only receive or cache inputs
+reach is not exposed by this run.
+
+10.4 Checks seen failing
+------------------------
+
+Each check above is seen to fail on a bad copy made by a generator in
+tests/cases/. The targets and their first failing lines are listed below.
+
+=================================  ===============================  ==========================================
+Target                             Bad copy                         Failing line
+=================================  ===============================  ==========================================
+``make reset-x-negative``          reply queue count left out of    ``RESET-X FAIL: 272 unknown macro enable
+                                   reset (``reset_faults.py``)      or gated clock samples``
+``make first-cycle-negative``      request synchronizer cleared by  ``BENCH FAIL table write after the core
+                                   the core reset                   reset: handler 233 written in cycle 4,
+                                   (``reset_faults.py``)            handler 233 expected in cycle 2``
+``make first-cycle-negative``      core drivers a cycle late        ``host read not taken in the first cycle
+                                   (``late_first_access.py``)       after the core reset``
+``make first-cycle-negative``      ``ac_req_ready`` a cycle late    ``bench: cache request or host response
+                                   (``late_first_access.py``)       sink not ready in the first cycle after
+                                                                    the core reset``
+``make first-cycle-negative``      ``reg_req`` a cycle late         ``no register request in the first cycle
+                                   (``late_first_access.py``)       after the register-port reset``
+``make input-delay-negative``      response entry 0 on the falling  ``host argument data ..., expected ...``
+                                   edge (``invert_entry_gate.py``)  in ``test=input_delay`` alone
+=================================  ===============================  ==========================================
