@@ -195,6 +195,9 @@ ci:
 	step function           partial build/signoff_ci --only lock,design,bench,coverage,mutants; \
 	step bench-covers       $(MAKE) --no-print-directory bench; \
 	step stale-read-fails   $(MAKE) --no-print-directory stale-read-fails; \
+	step first-cycle-fails  $(MAKE) --no-print-directory first-cycle-negative; \
+	step input-delay-fails  $(MAKE) --no-print-directory input-delay-negative; \
+	step reset-x-fails      $(MAKE) --no-print-directory reset-x reset-x-negative; \
 	step flow               $(MAKE) --no-print-directory ci-flow; \
 	step check-placed       $(MAKE) --no-print-directory check-placed; \
 	step check-placed-fails $(MAKE) --no-print-directory check-placed-fails; \
