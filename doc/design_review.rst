@@ -193,7 +193,7 @@ acted on, the row says so.
      - low
      - The gate's functional effect. Removing the edges without ``ce_in`` removes no access, because every write lies inside its enable and those edges only drove ``rd_out`` to X. Reads used in the next cycle, back-to-back accesses and a read followed by any access all hold, and the latch-based gate cannot glitch. The minimum pulse width at the macro clock pins through the gate was left as a condition.
      - None needed for the function. The pulse width is not acted on. The project has no pulse-width check of its own, and whether the sign-off command reports pulse width through the gate was not looked at.
-     - ``make bench`` and ``make bench-four-state``, every run passes with the gates in place. Pulse width is not checked by the project.
+     - ``make bench`` and ``make bench-four-state``, every run passes with the gates in place. Sign-off's slack check judges the gates' enables (setup and hold at each ``u_cell/ENA``, run 11: +84.1 ps at SS and +143.6 ps at FF at worst) and pulse width at every clock pin whose Liberty view has a width arc, which 129,128 register pins have. Neither the fake RAM views nor the clock gate cell carry a minimum pulse width, so the pulse at the macro clock pins is judged by no check, and that part of the finding is not covered.
    * - G2
      - high
      - A consumer that takes a macro word a cycle late reads a stale word, because the gated macro keeps ``rd_out`` between accesses. The model's X on ``rd_out`` was the only thing that showed such a consumer, and the gate removed it, so a mutant that delays a consumer's load survived whenever no other access came between.
@@ -213,17 +213,17 @@ acted on, the row says so.
      - medium
      - In scan shift every gate passes every edge. The boundary between shift and capture cannot glitch, provided ``scan_en`` settles a setup time before the capture edge at each gate's test-enable pin, and the macro input hold in shift mode moves with the gate's delay.
      - Not acted on in this change. The setup and hold of ``scan_en`` at the ten test-enable pins are left to the shift-mode timing of the next layout.
-     - ``make scan-enable-timing`` (scripts/scan_enable_timing.tcl, part of ``make backend-checks``) times ``scan_en`` on the final layout with the hand-off parasitics, in one OpenROAD session at SS and one at FF. The shift mode's constraints are read with the enable freed and given the tester's budget (input delay 2.0 ns, minimum 0) on both clocks. Both edges of the enable, falling into capture and rising back into shift, are timed for setup and hold at the ten gates' test-enable pins, at the other 701 clock gates' and at the 16,141 scan flip-flops' scan-enable pins. The check fails on a negative slack, on an untimed pin of any of these groups, or on a driver of the enable's tree without parasitics. Its reports are build/ame/checks/scan_enable/ss.rpt and ff.rpt, with a row for each of the ten pins. On the final layout of commit 3b6c1df it passed, and the worst slacks at the ten test-enable pins were +7,048 ps for setup and +266 ps for hold at SS, and +7,500 ps and +140 ps at FF. The scan flip-flops kept +59.3 ps of hold at SS and +28.1 ps at FF. ``make scan-enable-timing-fails`` passes only when the check fails on an input delay of 9.9 ns, naming the negative slack at the gates, and on a false path to the descriptor table gate's pin, naming it untimed. The macro input hold in shift mode is not reported by this check and is left to sign-off's shift-mode timing.
+     - ``make scan-enable-timing`` (scripts/scan_enable_timing.tcl, part of ``make backend-checks``) times ``scan_en`` on the final layout with the hand-off parasitics, in one OpenROAD session at SS and one at FF. The shift mode's constraints are read with the enable freed and given the tester's budget (input delay 2.0 ns, minimum 0) on both clocks. Both edges of the enable, falling into capture and rising back into shift, are timed for setup and hold at the ten gates' test-enable pins, at the other 701 clock gates' and at the 16,141 scan flip-flops' scan-enable pins. The check fails on a negative slack, on an untimed pin of any of these groups, or on a driver of the enable's tree without parasitics. Its reports are build/ame/checks/scan_enable/ss.rpt and ff.rpt, with a row for each of the ten pins. On the final layout of run 11 (commit 1bcebb3) it passed, and the worst slacks at the ten test-enable pins were +7,047.6 ps for setup and +266.8 ps for hold at SS, and +7,498.1 ps and +139.7 ps at FF. The scan flip-flops kept +60.1 ps of hold at SS and +27.5 ps at FF. ``make scan-enable-timing-fails`` passes only when the check fails on an input delay of 9.9 ns, naming the negative slack at the gates, and on a false path to the descriptor table gate's pin, naming it untimed. The macro input hold in shift mode is not reported by this check and is left to sign-off's shift-mode timing.
    * - G6
      - medium
      - The enable reaches the gate's clock pin earlier than the registers that launch it, and the ideal-clock slacks in specification 5.1 leave out the skew, the tree after the gate and the derate. The review also doubted that an x1 gate drives a macro clock pin within the 50 ps clock slew limit, and found the bank 1 row out of pattern.
-     - The specification states where the tree places the gate and what the enable pays (finding G7). The cell size and the bank 1 row are not acted on in this change.
-     - Not covered. Enable slacks after the clock tree, clock slew at the macro pins and the bank 1 figure are left to the run record of the next layout.
+     - The specification states where the tree places the gate and what the enable pays (finding G7). The gate stands halfway to its macro with a BUFx16f at the macro pin (commit 0dea1ca), and the layout sizes the gate to ``ICGx5_ASAP7_75t_R``.
+     - Sign-off's slack check in run 11 (commit 1bcebb3): the enable at each gate after the tree has +84.1 to +314.9 ps of setup at SS (bank 7 worst) and at least +143.6 ps of hold at FF, listed per macro in specification 5.1, where bank 1 now falls in line. In sign-off's timing of run 11 the clock slew at the macro clock pins is at most 24.5 ps at SS and 18.5 ps at TT, where its clocks check holds 50 ps, and ``make clock-report`` passes at SS and FF.
    * - G7
      - medium
      - The specification charged the gate's delay both to the enable and to the macro's pins and ``rd_out`` paths, while only one of them pays it for a given tree. A macro pin clocked late would lose hold at its 994 input pins.
      - Specification 5.1 states that the clock tree places each gate at its macro's clock pin, hung four buffer levels above the nearest leaf of ungated registers, so the macro is clocked ahead of its registers. The enable pays the lead for setup, the macro inputs gain it for hold and ``rd_out`` paths gain it for setup. The unsourced 60 ps gate delay is removed.
-     - Not covered here. Hold at the macro pins and the hold-cell count after the tree are left to the run record of the layout that builds the tree this way.
+     - Sign-off's slack check judges hold at every macro input pin: in run 11 the worst is +7.3 ps at FF (``wd_in[109]`` of the descriptor table) and +58.8 ps at SS. Run 8's hold classes (``make hold-classes``, runs/run08_release.rst, section 3) count 224 hold cells on macro inputs after the tree, against 1,089 in release 1.0. The ``rd_out`` paths keep +538.1 ps of setup at SS.
    * - G8
      - low
      - An enable from another clock domain could make the gate's latch metastable and send a runt pulse to the macro.
@@ -238,17 +238,17 @@ acted on, the row says so.
      - low
      - Scripts that find the macros' clock pins or nets, and the clock layer rule, may no longer match once a gate sits between the clock and the macro.
      - Not acted on in this change.
-     - Not covered here. ``make ci-flow`` fails on a constraint that matches nothing and ``make check-clock-layers`` on trunk wire off M5 and M6, and neither was run for this change.
+     - The backend checks (``make backend-checks``, part of ``make signoff``) ran on the layouts of runs 8 to 11 and passed, among them ``check-clock-layers`` and ``clock-report``, which lists the ten macro clock pins. ``check-placed-gates``, for the gates and pin buffers, is new in release 1.2 and ran on run 11. ``make ci-flow``, which fails on a constraint that matches nothing, passes in CI. The first build of commit 57d0882 failed the clock layer check on an M7 jog of a gate copy's trunk, whose cause is finding P5.
    * - G11
      - high
      - The requirements judge static drop with each SRAM taken at 3 mW. Sign-off's locked limits add a fixed 0.6 mW to each macro's Liberty power, sized for an ungated clock, so with gated clocks sign-off takes an idle SRAM at less than 3 mW.
-     - The specification (section 7) now says that sign-off's drop check no longer takes each SRAM at 3 mW, and that the project's own check, ``make ir-sram``, takes each SRAM at 3 mW in its place. The sign-off limits are not changed. The review's point that the banks are enabled in at least half the cycles at the sustained rate is not acted on, and the saving stays an estimate.
-     - ``make ir-sram``, which is not yet in the repository. Until it is, the 3 mW rule is unmet.
+     - The specification's limits now add 2.9 mW to each SRAM, so sign-off takes every SRAM at 3 mW or more, 129 uW of leakage plus 2.9 mW when its clock is gated off (specification, section 7). The project's own drop check with each SRAM at 3 mW repeated sign-off's and was removed.
+     - Sign-off's drop check in run 11: 1.33% on VDD and 0.94% on VSS against the 3% limit, with every SRAM at 3.03 mW or more (runs/run11_release.rst). The banks' share of enabled cycles at the sustained rate stays an estimate from the workload.
    * - G12
      - low
      - The placement of each gate beside its macro was enforced by nothing visible, and the change edited the RTL after the freeze without an ECO patch.
      - Not acted on in this change. The review could not tell whether the change was asked for as an ECO.
-     - ``make check-placed-gates`` (scripts/check_placed_gates.tcl, an own placement check, part of ``make backend-checks``) reads the layout after the clock tree. For each of the ten macros it requires exactly one pin buffer (``macro_clock*``) alone on the clock pin and the macro's own gate alone behind it. The gate must lie within ten rows (2.7 um) of its planned place halfway between its tap and the pin, and the buffer within 4.7 um of the pin (the 2.0 um macro halo and the same allowance). Both must stand on a row, outside every macro and clear of every other cell. A midpoint can fall on a macro, so the planned place is the row spot nearest to it. The log is build/ame/checks/placed_gates.log. On the final layout of commit 3b6c1df every item passed, with the gates 0.04 to 0.84 um from their planned places and the buffers 2.14 to 2.50 um from their pins. ``make check-placed-gates-fails`` moves the descriptor table's gate 30 um and the reply queue's pin buffer 10 um and passes only when the check names both. The check holds the clock-tree stage's plan (halfway, five levels above the leaf, with a pin buffer), while the specification, section 5.1, still places the gate at the pin four levels up. The RTL change after the freeze still has no ECO patch, and that part of the finding is not covered.
+     - ``make check-placed-gates`` (scripts/check_placed_gates.tcl, an own placement check, part of ``make backend-checks``) reads the layout after the clock tree. For each of the ten macros it requires exactly one pin buffer (``macro_clock*``) alone on the clock pin and the macro's own gate alone behind it. The gate must lie within ten rows (2.7 um) of its planned place halfway between its tap and the pin, and the buffer within 4.7 um of the pin (the 2.0 um macro halo and the same allowance). Both must stand on a row, outside every macro and clear of every other cell. A midpoint can fall on a macro, so the planned place is the row spot nearest to it. The log is build/ame/checks/placed_gates.log. On the final layout of run 11 (commit 1bcebb3) every item passed, with the gates 0.04 to 0.84 um from their planned places and the buffers 2.14 to 2.50 um from their pins. ``make check-placed-gates-fails`` moves the descriptor table's gate 30 um and the reply queue's pin buffer 10 um and passes only when the check names both. The check holds the clock-tree stage's plan (halfway, five levels above the leaf, with a pin buffer), which specification 5.1 now states. The RTL change after the freeze still has no ECO patch, and that part of the finding is not covered.
 
 Two further points of the review name no case. The commit of the change is
 9aac3d7 ("Gate every SRAM macro's clock by its chip enable"), as the

@@ -343,9 +343,30 @@ Reply queue        498.1            511.0
 =================  ===============  ====================
 
 The gate's setup time is 62.6 ps on the descriptor table's enable. The slacks
-after the clock tree (enable at each gate, hold at the macro pins and setup of
-the ``rd_out`` paths) are not given here, and are taken from the run record of
-the layout that builds the tree this way.
+after the clock tree are listed below in ps, from sign-off's timing of the
+final layout in run 11 (commit 1bcebb3), at SS with the grade's derates. The
+enable loses part of the tree's lead at every gate, and bank 1 now falls in
+line with its neighbours.
+
+=================  ===============  ====================
+Macro              Enable at gate   ``ce_in`` at macro
+=================  ===============  ====================
+Argument bank 0    175.5            266.6
+Argument bank 1    209.4            254.8
+Argument bank 2    246.1            335.4
+Argument bank 3    198.4            286.1
+Argument bank 4    153.0            253.1
+Argument bank 5    127.9            230.6
+Argument bank 6    101.8            184.0
+Argument bank 7    84.1             180.6
+Descriptor table   183.7            278.9
+Reply queue        314.9            419.4
+=================  ===============  ====================
+
+In the same run the worst hold at a gate's enable is +143.6 ps at FF, the
+worst hold at a macro input pin +7.3 ps at FF (``wd_in[109]`` of the
+descriptor table) and the worst setup of a path from ``rd_out`` +538.1 ps
+at SS.
 
 6. Floorplan
 ============

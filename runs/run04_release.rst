@@ -125,6 +125,13 @@ low, tells the mutant from the design at once, and the same fault on any
 other gate whose registers are not read in the cycle they are written would
 have survived too. The checker was added after this run (run 5).
 
+The sentence above that no test at the ports can tell the mutant apart is
+wrong. The host inputs may arrive 590 ps after the clock edge, just after the
+falling edge at 588 ps, and the mutant's gate latches its enable at that
+falling edge, so it misses a write whenever ``host_arg_rsp_ready`` falls in
+that cycle. The run ``test=input_delay`` of the design's own bench drives
+every input at its external delay and catches the mutant (release 1.2).
+
 The limits of the coupled
 timing check (runs/coupled_timing.rst, section 7) still apply: a fixed
 Miller factor, no noise analysis, and every reserved track taken as used
