@@ -115,7 +115,8 @@ are defined in the interface specification.
 
 ``clk`` enters at the south edge and is carried on M5 and M6 to the root at
 the die centre. Its mean insertion delay to the port registers is
-288 ps at SS and 175 ps at FF, and its skew is 27 ps (sign-off).
+279.5 ps at SS and 165.4 ps at FF, and the hand-off SDCs' reference register
+is reached 244.4 ps early and 314.7 ps late at SS (SDC headers, run 11).
 ``reg_clk`` (100 MHz) is asynchronous to ``clk``, and the register port
 crosses by a four-phase handshake of two synchronized levels. Both clocks
 shift the scan chains at 100 MHz in shift mode.
@@ -147,7 +148,7 @@ to the reserved tracks.
 The block was repaired against an extraction with a wire on every reserved
 track, its coupling doubled at SS and dropped at FF. The project's coupled
 timing check (``make coupled-timing``) passes setup, hold and slew with those
-wires grounded and switching (switching: setup +50.2 ps, hold +9.5 ps, data slew 94.8 ps, clock slew 39.2 ps). The chip's sign-off must still
+wires grounded and switching (switching, run 11: setup +13.8 ps, hold +5.2 ps, data slew 95.5 ps, clock slew 43.3 ps). The chip's sign-off must still
 extract the block with its real buses in place.
 
 6. Power
@@ -162,15 +163,15 @@ y = 4.16 um + k x 21.6 um and ``VSS`` at y = 7.36 um + k x 21.6 um (k = 0 to 6),
 and the block's M7 straps are one wire wide on its own tracks, a pair every
 5.376 um, inside the M7 obstructions.
 
-The static drop inside the block, with each SRAM taken at 3 mW as the
-specification sets, is 1.34% on VDD and 0.94% on VSS of the supply (9.4 and
-6.6 mV at TT, ``make ir-sram``, run 10) against 3% for each rail, with ideal
-sources on the M9 pins. Sign-off, which takes the gated SRAMs at their Liberty
-power plus 0.6 mW, reads 0.73% (5.1 mV). Drops at the block and the chip add,
-so the chip's grid and bumps may take at most 1.66% at the block's M9 pins for
-the 3% to hold at the cells. The block draws about 24.1 mW on the workload at
-TT (run 10), of which 12.3 mW is taken by the ten SRAMs (an estimate, since
-their power comes from typical views and the sign-off limits).
+The static drop inside the block is 1.33% on VDD and 0.94% on VSS of the
+supply (9.3 and 6.6 mV at TT, sign-off, run 11) against 3% for each rail,
+with ideal sources on the M9 pins and each SRAM taken at its Liberty power
+plus the specification's 2.9 mW, 3.03 to 3.92 mW. Drops at the block and the
+chip add, so the chip's grid and bumps may take at most 1.67% at the block's
+M9 pins for the 3% to hold at the cells. On the workload at TT the block
+draws 18.1 mW of Liberty power, 6.3 mW of it in the ten SRAMs, and sign-off's
+figure with the SRAMs' allowance is 47.1 mW (run 11). Both are estimates,
+since the SRAM views are typical only.
 
 7. Test
 =======
@@ -205,7 +206,7 @@ does with a reference pin, so inputs add the arrival to their budget and
 outputs take it off. ``ame_func.sdc`` and ``ame_shift.sdc`` carry the SS
 arrivals, for setup, and ``ame_func_ff.sdc`` and ``ame_shift_ff.sdc`` the FF
 arrivals, for hold at FF. Each file lists the arrivals of both corners in its
-header. The reference arrivals of ``clk`` in functional mode are 314.9 ps late and 244.1 ps early at SS, and 184.1 and 146.7 ps at FF.
+header. The reference arrivals of ``clk`` in functional mode are 314.7 ps late and 244.4 ps early at SS, and 185.1 and 145.7 ps at FF (run 11).
 ``make check-handoff-sdc`` times the block with each hand-off file at its
 corner and with the project's constraints, and requires the same worst slacks
 within a picosecond.
@@ -231,17 +232,15 @@ limits of that sign-off that the chip team must carry are listed below.
   each run, and the report does not name the windows. Their extents were
   read from the window files that each draw leaves. On release 1.0's layout
   seven draws covered 194 of the 330 windows (record of runs 5 and 6,
-  section 4); release 1.1's layouts were judged by the draws of runs 8 to 10
+  section 4); release 1.1's layouts were judged by the draws of runs 8 to 10, and release
+  1.2's by those of runs 11 and 12
   only. Markers in the rule classes that stock blocks also break are not
   judged.
 * The coupled timing check uses a fixed Miller factor (2 at SS, 0 at FF) on
   every coupled net alike, and no noise analysis was made.
-* Power and drop take the RAMs' power from Liberty and the sign-off limits,
-  and activity from a simulation without cell delays, so glitch power is
-  left out. With the macro clocks gated, sign-off takes each SRAM at its
-  Liberty power of the enabled cycles plus 0.6 mW, 0.7 to 1.6 mW, and no
-  longer at the 3 mW of the specification. ``make ir-sram`` takes each at
-  3 mW in its place (section 6).
+* Power and drop take the RAMs' power from Liberty and the specification's
+  limits, and activity from a simulation without cell delays, so glitch
+  power is left out.
 * The round trip of the requirements is counted as the scoreboard's occupancy,
   the cache latency plus two cycles. At a cache latency of 62 cycles, 32
   entries give one atomic every 2.000 cycles; at a true 64-cycle latency,

@@ -2,7 +2,86 @@
 Redwing-AME dispatch engine: release notes
 ==========================================================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 of ``ame`` is signed off with each SRAM taken at 3 mW or more in
+sign-off's static drop, as the specification's limits now add 2.9 mW to each
+macro. The layout is release 1.1's, with every clock trunk held off M7 at
+each route, and the testbench gained runs for the first cycle after each
+reset, the macro enables after reset and inputs at their external delays.
+Run 11, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder of
+commit 1bcebb3, gave SIGNOFF PASS with 29 checks passed and wrote the record,
+and every own check passed (runs/run11_release.rst,
+runs/signoff/run11_summary.txt). Release 1.2 is rebuilt by checking out the
+commit that holds that record and running ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build folder.
+
+2. Figures of release 1.2
+=========================
+
+The figures of release 1.2 (run 11) are listed below against release 1.1.
+Power and every path through the fake RAMs are estimates.
+
+===============================  ======================  ===========  ===========
+Figure                           Limit or goal           Release 1.1  Release 1.2
+===============================  ======================  ===========  ===========
+Setup slack, SS, func            met at 1.176 ns         +24.6 ps     +24.2 ps
+Hold slack, FF                   met                     +4.3 ps      +4.2 ps
+Clock slew, TT                   50 ps                   26.2 ps      26.1 ps
+Power, sign-off figure, TT       at most 48.0 mW         24.1 mW      47.1 mW
+SRAM allowance in that figure    2.9 mW a macro          6.0 mW       29.0 mW
+Power without the allowance      19.0 mW                 18.1 mW      18.1 mW
+Static IR drop, VDD, sign-off    3%, SRAMs at 3 mW       0.73%        1.33%
+Static IR drop, VSS, sign-off    3%, SRAMs at 3 mW       not recorded 0.94%
+Placed cells                     at most 55,000          54,689       54,686
+Hold cells                       at most 3,500           1,900        1,896
+Mutants, own bench               bars of the command     96.7%        100%
+Die area                         at most 31,887 um2      31,886 um2   31,886 um2
+Host handlers, two beats         one every 2 cycles      2.000        2.000
+Atomics, latency 62, 32 entries  one every 2 cycles      2.000        2.000
+Dispatch latency                 at most 6 cycles        4 cycles     4 cycles
+===============================  ======================  ===========  ===========
+
+Release 1.1's goal of 25.0 mW held 0.6 mW a macro; the same budget is
+48.0 mW on the new figure (25.0 - 6.0 + 29.0).
+
+3. Changes in release 1.2
+=========================
+
+* The power goal is 48.0 mW on sign-off's figure, and the project's own SRAM
+  drop check is gone, since sign-off's drop check now takes each SRAM at
+  3 mW or more.
+* Every clock trunk is held off M7 at each route: the trunk rule asks for
+  more M7 spacing than a free track has, and the route and ECO stages route
+  again any trunk found off M5 and M6.
+* The testbench checks a commit held across a core reset (the table is
+  written in the second cycle, the earliest the design allows), a register
+  access in the first cycle after each register-port reset, and every core
+  input at its external delay, which kills the mutant that survived the
+  design's own bench. ``make reset-x`` also requires the ten macro enables
+  and gated clocks known.
+* Own checks hold each macro gate and its pin buffer beside the macro and
+  time ``scan_en`` into every test-enable and scan-enable pin.
+
+The interface, the pins, the outline, the abstract, the scan chain
+description and the constraints' budgets are unchanged. The Liberty views and
+the reference arrivals in the hand-off SDCs' headers changed with a few
+clock nets (integration notes, section 8).
+
+4. Closed and open in release 1.2
+=================================
+
+Every check of the sign-off command and every own check passes, and nothing
+is pending. The known limits are these: the pulse width at the macro clock
+pins is judged by no check, since the fake RAM and clock gate views give no
+minimum; ``test=reset_commit`` binds into the design and runs outside
+sign-off's own bench; DRC judged the draws of runs 11 and 12 only on this
+layout; paths, power and drop through the fake RAMs are estimates; LVS traces
+metal to the cells' pins; the coupled timing check uses a fixed Miller factor
+and no noise analysis.
+
+5. Release 1.1
 ==============
 
 Release 1.1 of ``ame`` takes back the cells and power that release 1.0 spent
@@ -14,7 +93,7 @@ build folder. Run 10 did so and gave SIGNOFF PASS under the release bars with
 committed views equal to the rebuilt ones, and every own check passed
 (runs/signoff/run10_summary.txt, runs/run08_release.rst).
 
-2. Figures of release 1.1
+6. Figures of release 1.1
 =========================
 
 The figures of release 1.1 (run 10) are listed below against release 1.0.
@@ -38,7 +117,7 @@ Atomics, latency 62, 32 entries  one every 2 cycles    2.000        2.000
 Dispatch latency                 at most 6 cycles      4 cycles     4 cycles
 ===============================  ====================  ===========  ===========
 
-3. Changes in release 1.1
+7. Changes in release 1.1
 =========================
 
 * Every SRAM macro's clock is gated by its chip enable. The macros are idle
@@ -57,18 +136,19 @@ The interface, the pins, the outline, the abstract and the constraints'
 budgets are unchanged. The reference arrivals in the hand-off SDCs' headers
 changed with the tree (integration notes, section 8).
 
-4. Closed and open in release 1.1
+8. Closed and open in release 1.1
 =================================
 
 Every check of the sign-off command and every own check passes, and nothing
 is pending in sign-off. One item stays open: sign-off's static-drop check takes
 each gated SRAM at its Liberty power plus the locked 0.6 mW, below the 3 mW
 that the requirements set, and the locked limit can't be changed here. The
-project's ``make ir-sram`` takes each SRAM at 3 mW in its place. The known
-limits of release 1.0 (section 8) still hold; the hold slack at FF is now
+project's ``make ir-sram`` took each SRAM at 3 mW in its place, until
+release 1.2 closed the item. The known
+limits of release 1.0 (section 12) still hold; the hold slack at FF is now
 +4.3 ps, the clock uncertainty and derates of the grade unchanged.
 
-5. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 of ``ame`` is the flat ASAP7 block of 218.7 x 145.8 um at
@@ -82,8 +162,8 @@ rebuilt ones, and every own check passed (runs/signoff/run06_summary.txt).
 Its views are in release/ and build/handoff/ and
 are described in the integration notes.
 
-6. Figures of release 1.0
-=========================
+10. Figures of release 1.0
+==========================
 
 The figures of the release are listed below. They come from run 5, whose
 record they are, and run 6 compared its own figures with that record
@@ -109,8 +189,8 @@ Line and branch coverage         bars of the command   100% / 100%
 Mutants, own bench               bars of the command   96.7% / 100%
 ===============================  ====================  ======================
 
-7. Changes of release 1.0 since run 4
-=====================================
+11. Changes of release 1.0 since run 4
+======================================
 
 * A register-port reset no longer lets the next access take the
   acknowledge of an access cut in the core (interface, section 6).
@@ -122,8 +202,8 @@ Mutants, own bench               bars of the command   96.7% / 100%
 * The committed views are proved equal to a fresh build by sign-off.
 * Clock-gate checkers and hazard covers are bound into the testbench.
 
-8. Closed and open at release 1.0
-=================================
+12. Closed and open at release 1.0
+==================================
 
 Every check of the sign-off command and every own check passes, and nothing
 is pending. The items below are known limits, not failures.

@@ -128,6 +128,20 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows
      - 10,161
      - :doc:`run08_release`
+   * - 11
+     - as run 8 (flow 1bcebb3)
+     - record, sign-off
+     - +24.2
+     - 0
+     - +4.2
+     - 0
+     - 0 in 66/330 windows
+     - 10,160
+     - :doc:`run11_release`
+
+The M7 jog on a clock trunk in the first build of release 1.1 (commit 57d0882)
+and the route stage rerun on a copy of its clock tree are recorded in
+:doc:`clock_trunk_m7`.
 
 2. Scoreboard depth
 ===================
