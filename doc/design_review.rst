@@ -222,7 +222,7 @@ acted on, the row says so.
    * - G7
      - medium
      - The specification charged the gate's delay both to the enable and to the macro's pins and ``rd_out`` paths, while only one of them pays it for a given tree. A macro pin clocked late would lose hold at its 994 input pins.
-     - Specification 5.1 states that the clock tree places each gate at its macro's clock pin, hung four buffer levels above the nearest leaf of ungated registers, so the macro is clocked ahead of its registers. The enable pays the lead for setup, the macro inputs gain it for hold and ``rd_out`` paths gain it for setup. The unsourced 60 ps gate delay is removed.
+     - Specification 5.1 states that the clock tree hangs each gate five buffer levels above the nearest leaf of ungated registers, halfway to its macro's clock pin, with a buffer at the pin (commit 0dea1ca; the first form placed the gate at the pin four levels up), so the macro is clocked ahead of its registers. The enable pays the lead for setup, the macro inputs gain it for hold and ``rd_out`` paths gain it for setup. The unsourced 60 ps gate delay is removed.
      - Sign-off's slack check judges hold at every macro input pin: in run 11 the worst is +7.3 ps at FF (``wd_in[109]`` of the descriptor table) and +58.8 ps at SS. Run 8's hold classes (``make hold-classes``, runs/run08_release.rst, section 3) count 224 hold cells on macro inputs after the tree, against 1,089 in release 1.0. The ``rd_out`` paths keep +538.1 ps of setup at SS.
    * - G8
      - low
