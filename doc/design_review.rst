@@ -203,7 +203,7 @@ acted on, the row says so.
      - medium
      - A write in the first cycle after a core reset. Only a descriptor commit can occur there, because the register port's request is held through a core reset. The review asked for a commit pending across a core reset, read back afterwards.
      - None in the design, which holds. No macro can be written in the first cycle. The core reset clears the register file's access sequence, so a commit whose request reached the core in reset copies its fields in the first cycle and writes the table in the second, the earliest cycle that the design allows. The run that the review asked for was added, with the write asserted in that cycle.
-     - ``test=reset_commit`` (extra bench and ``make bench``): four commits held across core resets of 20 to 150 cycles in mid-traffic, with the handler's header, a host read and a cache response offered in the first cycle after each reset, and messages to the handler after each ``reg_ack``, which the reference model checks. A checker bound to the table fails the run unless the write lands in the second cycle, and its covers require the 4 writes there and 4 lookups of the header in the third (``reset_commit_write``, ``reset_commit_read``). On a copy of the RTL that clears the request synchronizer with the core reset, the run fails with ``BENCH FAIL table write after the core reset: handler 233 written in cycle 4, handler 233 expected in cycle 2`` (``make first-cycle-negative``). The design's own bench cannot bind, so sign-off's own bench does not hold this run. The first cycle after each reset at every port is proved by ``test=core_reset``, ``test=test_mode`` and ``test=reset_commit`` for the core and by ``test=reg_first_cycle`` for the register port (specification 10.2), each seen failing on a bench copy that offers the access a cycle late (``make first-cycle-negative``).
+     - ``test=reset_commit`` (extra bench and ``make bench``): four commits held across core resets of 20 to 150 cycles in mid-traffic, with the handler's header, a host read and a cache response offered in the first cycle after each reset, and messages to the handler after each ``reg_ack``, which the reference model checks. A checker bound to the table fails the run unless the write lands in the second cycle, and its covers require the 4 writes there and 4 lookups of the header in the third (``reset_commit_write``, ``reset_commit_read``). On a copy of the RTL that clears the request synchronizer with the core reset, the run fails with ``BENCH FAIL table write after the core reset: handler 233 written in cycle 4, handler 233 expected in cycle 2`` (``make first-cycle-negative``). The design's own bench cannot bind, so sign-off's own bench does not hold this run. The first cycle after each reset at every port is proved by ``test=core_reset``, ``test=test_mode`` and ``test=reset_commit`` for the core and by ``test=reg_first_cycle`` for the register port (specification 10.2), and ``make first-cycle-negative`` fails ``test=core_reset``, ``test=reset_commit`` and ``test=reg_first_cycle`` on bench copies that offer the access a cycle late (``test=test_mode`` shares the check of ``test=core_reset``).
    * - G4
      - medium
      - An unknown ``ce_in`` after reset puts an X on a gated clock net. The banks' enables are qualified by their valids, but the reply queue's needs ``push_valid`` known and the table's needs ``lookup_valid`` and ``commit_valid`` known.
