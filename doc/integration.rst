@@ -8,8 +8,8 @@ Redwing-AME dispatch engine: integration notes
 ``ame`` is a flat hard block of 218.7 x 145.8 um (3:2, long side horizontal) on
 ASAP7, with ten fake RAM macros inside it, timed at 850 MHz (``clk``, 1.176 ns)
 under the long-life grade of the specification (section 8). It is released as
-version 1.1 from commit 6fa80bc (run 10, the release run, with the record of
-run 8). Every figure below comes from those runs unless another source is
+version 1.2 from commit c04579f (run 12, the release run, with the record of
+run 11). Every figure below comes from those runs unless another source is
 named. Figures that depend on the fake RAMs'
 typical-only timing views are estimates.
 

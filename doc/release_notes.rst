@@ -13,9 +13,12 @@ reset, the macro enables after reset and inputs at their external delays.
 Run 11, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder of
 commit 1bcebb3, gave SIGNOFF PASS with 29 checks passed and wrote the record,
 and every own check passed (runs/run11_release.rst,
-runs/signoff/run11_summary.txt). Release 1.2 is rebuilt by checking out the
-commit that holds that record and running ``make signoff
-SIGNOFF_FLAGS=--release`` from an empty build folder.
+runs/signoff/run11_summary.txt). Release 1.2 is commit c04579f, which holds
+that record, and it is rebuilt by checking the commit out and running ``make
+signoff SIGNOFF_FLAGS=--release`` from an empty build folder. Run 12 did so
+and gave SIGNOFF PASS under the release bars with 30 checks passed, its
+figures within run 11's record and the nine committed views equal to the
+rebuilt ones, and every own check passed (runs/signoff/run12_summary.txt).
 
 2. Figures of release 1.2
 =========================

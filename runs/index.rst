@@ -138,6 +138,16 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows
      - 10,160
      - :doc:`run11_release`
+   * - 12
+     - as run 8 (commit c04579f)
+     - release
+     - +24.2
+     - 0
+     - +4.2
+     - 0
+     - 0 in 66/330 windows
+     - 10,160
+     - :doc:`run11_release`
 
 The M7 jog on a clock trunk in the first build of release 1.1 (commit 57d0882)
 and the route stage rerun on a copy of its clock tree are recorded in

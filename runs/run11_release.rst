@@ -14,8 +14,11 @@ hand-off SDC check, ``make reset-x`` and the depth-24 bench. Its final DEF
 (SHA-256 beginning ``4878088531c9461b``) equals those of stage-by-stage
 builds of the same flow at 8 and at 4 threads. Run 12 is the
 release run: ``make signoff SIGNOFF_FLAGS=--release`` from an empty build
-folder in a clean checkout of the commit that holds run 11's record
-(section 5 gives its result).
+folder in a clean checkout of commit c04579f, which holds run 11's record.
+It gave SIGNOFF PASS under the release bars with 30 checks passed (record 19
+of 19 against run 11, the nine committed views equal to the rebuilt ones,
+mutants 100% by the design's own bench), and every own check passed
+(runs/signoff/run12_summary.txt). Its final DEF equals run 11's.
 
 2. Causes and fixes
 ===================
@@ -136,7 +139,7 @@ that the trunk guard rerouted. The picture is doc/ame_layout.png.
   inputs: the receive and cache inputs arrive before the falling edge.
 * ``test=reset_commit`` needs binds, so it runs in ``make bench`` and the
   extra bench, not in sign-off's own bench.
-* DRC judged the draws of runs 11 and 12 only on this layout.
+* DRC judged only the draws of runs 11 and 12 on this layout.
 * The route stage's trunk guard used all three of its rounds on run 11's
   layout, as an M4 hop moved from one gate copy's trunk to the next in the
   scoreboard corner. A layout that needs more would stop the flow at the ECO.
