@@ -393,6 +393,7 @@ doc/ame_placed.png: $(BUILD)/4_place.odb
 include tb/tb.mk
 -include scripts/coupling.mk
 -include scripts/records.mk
+include eco/eco1.mk
 
 #---------------------------------------------------------------------------
 # Clean
