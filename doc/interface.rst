@@ -198,9 +198,9 @@ writes its argument words in order, one request each, to words
 needs ``offset[31:3] + 4 x beats <= window``. A put with no argument beat writes
 nothing. A message that fails its window check makes no request, counts in
 ``ERR_WINDOW``, and returns a reply with status 2 if it asked for one. A message
-whose descriptor kind is 0, or an atomic whose operation is 14 or 15, makes no
+whose descriptor kind is 0, or an atomic whose operation is 15, makes no
 request, counts in ``ERR_HANDLER``, and returns a reply with status 3 if it
-asked for one. A handler error takes precedence over a window error. Host
+asked for one. Up to release 1.2, operation 14 was a handler error too. A handler error takes precedence over a window error. Host
 handlers ignore ``reply`` and the window.
 
 3.3 Notification
@@ -270,10 +270,19 @@ Op    Name          ``new``
 11    bset          ``old | (1 << a[5:0])``
 12    bclr          ``old & ~(1 << a[5:0])``
 13    binv          ``old ^ (1 << a[5:0])``
+14    fetch         no write (new in release 1.3)
 ====  ============  =====================================================
 
-Every atomic but a failed compare-and-swap writes its word back, even when
-``new`` equals ``old``.
+Every atomic but a failed compare-and-swap and a fetch writes its word back,
+even when ``new`` equals ``old``.
+
+A fetch (new in release 1.3) reads one word in its place among the handlers to
+that word and writes nothing. In every other respect it is an atomic: it needs
+the window check (a fetch outside its window is a window error), takes a
+scoreboard entry and a tag, and stages its argument beats, whose words it
+ignores. Its reply, when header bit 8 asks for one, carries status 0, the
+word's value before the operation and the word's address. It counts in no
+error counter. Fetches run at the rate of the other atomics.
 
 4. Operation
 ============
@@ -298,8 +307,9 @@ within the limit of 6.
 Sustained rates, with no back-pressure:
 
 * two-beat host handlers: one every 2 cycles;
-* atomics with one argument beat, at a cache latency of 62 cycles from request
-  handshake to response: one every 2 cycles with 32 scoreboard entries.
+* atomics with one argument beat, fetches included, at a cache latency of 62
+  cycles from request handshake to response: one every 2 cycles with 32
+  scoreboard entries.
 
 4.2 Scoreboard and same-word order
 ----------------------------------
@@ -307,11 +317,13 @@ Sustained rates, with no back-pressure:
 Every atomic's read carries the tag of a scoreboard entry, which can be taken again
 from the cycle after the read's response. Its word stays held until its
 write-back is in the request port's output register (or, for a failed
-compare-and-swap, until its response): a later put word or atomic to the same
-word waits, with all that follows it, until then. The result is that handlers
-to one word take effect in the cache in message order: every atomic sees the
-effects of all earlier puts and atomics to its word, and every put word
-overwrites them. Handlers to different words may reach the cache in any order.
+compare-and-swap or a fetch, until its response): a later put word or atomic to
+the same word waits, with all that follows it, until then. The result is that
+handlers to one word take effect in the cache in message order: every atomic
+sees the effects of all earlier puts and atomics to its word, and every put word
+overwrites them. A fetch returns the value that the earlier handlers to its word
+left, and a later one sees the word as if the fetch had not been there. No write
+request ever leaves for a fetch. Handlers to different words may reach the cache in any order.
 
 A tag can therefore be used by a new read while the write-back of its previous
 atomic is still waiting to leave, and that write-back can follow the new read
@@ -375,7 +387,7 @@ Address    Name               Access  Meaning
 0x0018     ``DESC_DATA2``     RW      staged descriptor bits 95:64
 0x001C     ``DESC_DATA3``     RW      staged descriptor bits 127:96
 0x0020     ``DESC_COMMIT``    WO      bits 7:0 handler index; writes the staged descriptor
-0x0040     ``ERR_HANDLER``    RO, WC  invalid kind or operation
+0x0040     ``ERR_HANDLER``    RO, WC  invalid kind, or atomic operation 15
 0x0044     ``ERR_WINDOW``     RO, WC  window check failed
 0x0048     ``ERR_HOST``       RO, WC  host read or release of a slot it does not own
 0x004C     ``ERR_STRAY``      RO, WC  response whose tag has no read outstanding
@@ -437,6 +449,12 @@ exception is a counter clear, whose repeat also clears the events counted
 between the two writes. The requester may raise ``reg_req`` in the first cycle
 after ``reg_rst_n`` has ended, and the engine passes that first request to the
 core two cycles later than usual.
+
+A core reset drops a fetch in flight as it drops every other atomic: its entry is
+freed, and its reply is lost if it has not yet left. The atomic cache resets
+with the engine and answers no read from before the reset. Because a fetch
+writes nothing, a fetch cut by a reset leaves its word unchanged. A fetch whose
+header handshake falls in the first cycle after the reset ends runs as usual.
 
 In the first cycle after a reset ends, the ports of that domain take transfers
 as usual.
