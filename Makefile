@@ -34,6 +34,9 @@ $(STAMPS)/$(1).hash: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# A build folder whose routed database comes from an ECO (ROUTED_START=1)
+# has no stages before the final one: 7_eco.odb is its input.
+ifndef ROUTED_START
 $(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(SETTINGS)))
 $(eval $(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(CONSTRAINTS) $(SETTINGS)))
 $(eval $(call content_stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(CONSTRAINTS) $(SETTINGS)))
@@ -41,6 +44,7 @@ $(eval $(call content_stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINT
 $(eval $(call content_stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl $(CONSTRAINTS) $(BACK_END)))
 $(eval $(call content_stamp,route,$(BUILD)/5_cts.odb flow/route.tcl $(CONSTRAINTS) $(BACK_END)))
 $(eval $(call content_stamp,eco,$(BUILD)/6_route.odb flow/eco.tcl $(CONSTRAINTS) $(BACK_END)))
+endif
 $(eval $(call content_stamp,final,$(BUILD)/7_eco.odb flow/final.tcl $(CONSTRAINTS) $(BACK_END)))
 
 FORCE:
@@ -60,6 +64,7 @@ route:     $(BUILD)/6_route.odb
 eco:       $(BUILD)/7_eco.odb
 final:     $(BUILD)/8_final.odb
 
+ifndef ROUTED_START
 $(BUILD)/1_synth.v: $(STAMPS)/synth.hash
 	$(SYNTH) $(BUILD) $(THREADS) $(RTL) 2>&1 | tee $(BUILD)/1_synth.log
 
@@ -80,6 +85,8 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
+
+endif
 
 $(BUILD)/8_final.odb: $(STAMPS)/final.hash
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/8_final.log
@@ -344,26 +351,45 @@ release: handoff
 	python3 scripts/release_manifest.py --built $(HANDOFF) --release $(RELEASE) \
 	    $(addprefix --view ,$(RELEASE_VIEWS)) --out $(RELEASE)/manifest.txt
 
-# Every stage from an empty build folder, the sign-off command, then the
-# project's own checks. Every step runs; the target fails if any failed.
-# SIGNOFF_FLAGS passes more options to the sign-off command, such as
-# --record after a change that moves its figures.
+# Every stage of both levels from empty build folders: release 1.2's
+# layout, ECO 1 on it, the sign-off command at each level and the
+# project's own checks. The sign-off runs go in turn beside the own checks,
+# which take a third of the threads. Every step runs; the target fails if
+# any failed. SIGNOFF_FLAGS passes more options to the sign-off command,
+# such as --record after a change that moves its figures.
 SIGNOFF_FLAGS   :=
+SIGNOFF_LOGS    := build/signoff_logs
+CHECK_THREADS   := 4
 
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO1) $(HANDOFF) $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory final handoff
-	@status=0; \
-	run() { \
+	$(MAKE) --no-print-directory eco1
+	@mkdir -p $(SIGNOFF_LOGS)
+	@run() { \
 	    local name=$$1; shift; echo "signoff: $$name"; \
-	    if "$$@"; then echo "signoff: $$name passed"; else echo "signoff: $$name FAILED"; status=1; fi; \
+	    if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "signoff: $$name passed"; \
+	    else echo "signoff: $$name FAILED, see $(SIGNOFF_LOGS)/$$name.log"; return 1; fi; \
 	}; \
-	run sign-off          signoff run signoff/ame.toml -j $(THREADS) $(SIGNOFF_FLAGS); \
-	run backend-checks    $(MAKE) --no-print-directory -k backend-checks; \
-	run coupled-timing    $(MAKE) --no-print-directory coupled-timing; \
-	run handoff-sdc       $(MAKE) --no-print-directory check-handoff-sdc; \
-	run reset-x           $(MAKE) --no-print-directory reset-x; \
-	run bench-depth24     $(MAKE) --no-print-directory bench-depth24; \
+	checks="$(MAKE) --no-print-directory THREADS=$(CHECK_THREADS)"; \
+	( status=0; \
+	  run sign-off          signoff run signoff/ame.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  run sign-off-eco1     signoff run signoff/ame_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  exit $$status ) & signoff_lane=$$!; \
+	( status=0; \
+	  run backend-checks    $$checks -k backend-checks trunk-guard || status=1; \
+	  run coupled-timing    $$checks coupled-timing || status=1; \
+	  run handoff-sdc       $$checks check-handoff-sdc || status=1; \
+	  run reset-x           $$checks reset-x || status=1; \
+	  run bench-depth24     $$checks bench-depth24 || status=1; \
+	  run eco1-checks       $$checks eco1-checks || status=1; \
+	  run eco1-start-fails  $$checks eco1-start-fails || status=1; \
+	  run eco1-reset-x      $$checks eco1-reset-x || status=1; \
+	  exit $$status ) & check_lane=$$!; \
+	status=0; \
+	wait $$signoff_lane || status=1; \
+	wait $$check_lane || status=1; \
+	for level in sign-off sign-off-eco1; do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done; \
 	exit $$status
 
 #---------------------------------------------------------------------------

@@ -413,7 +413,7 @@ proc new_cell {role name} {
 }
 
 proc new_net {name} {
-    return [odb::dbNet_create $::block $::eco1_prefix$name]
+    return [odb::dbNet_create $::block ${::eco1_prefix}net_$name]
 }
 
 # Handler check: the decode's loads move to !(op == 4'd15)

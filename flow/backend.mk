@@ -35,6 +35,7 @@ LAYOUT_ENV      := LAYOUT_LEFS="$(KIT_LEFS)"
 EXTRACT_COUPLED := openroad -no_splash -exit -threads $(THREADS) flow/coupled_parasitics.tcl
 $(eval $(call content_stamp,coupled,flow/coupled_parasitics.tcl $(BACK_END)))
 
+ifndef ROUTED_START
 $(COUPLED)/route/SS.spef $(COUPLED)/route/FF.spef &: $(BUILD)/6_route.odb $(STAMPS)/coupled.hash
 	COUPLED_DEF=$(BUILD)/6_route.def COUPLED_DIR=$(COUPLED)/route \
 	    $(EXTRACT_COUPLED) 2>&1 | tee $(BUILD)/6_coupled.log
@@ -42,6 +43,8 @@ $(COUPLED)/route/SS.spef $(COUPLED)/route/FF.spef &: $(BUILD)/6_route.odb $(STAM
 $(COUPLED)/eco/SS.spef $(COUPLED)/eco/FF.spef &: $(BUILD)/7_eco_first.odb $(STAMPS)/coupled.hash
 	COUPLED_DEF=$(BUILD)/7_eco_first.def COUPLED_DIR=$(COUPLED)/eco \
 	    $(EXTRACT_COUPLED) 2>&1 | tee $(BUILD)/7_coupled.log
+
+endif
 
 $(COUPLED)/final/SS.spef $(COUPLED)/final/FF.spef &: $(BUILD)/8_final.odb $(STAMPS)/coupled.hash
 	COUPLED_DEF=$(FINAL_DEF) COUPLED_DIR=$(COUPLED)/final \
@@ -56,6 +59,7 @@ $(COUPLED)/final/SS.spef $(COUPLED)/final/FF.spef &: $(BUILD)/8_final.odb $(STAM
 # round left a hold cell that it had sized down driving 8 um of new M7 wire
 # at 117 ps of slew, so a second round repairs against the first round's
 # result. The stage itself, 7_eco.odb, is the second round.
+ifndef ROUTED_START
 $(BUILD)/7_eco_first.odb: $(STAMPS)/eco.hash $(COUPLED)/route/SS.spef $(COUPLED)/route/FF.spef
 	ECO_SPEF_DIR=$(COUPLED)/route ECO_OUTPUT=$(BUILD)/7_eco_first \
 	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco_first.log
@@ -63,6 +67,7 @@ $(BUILD)/7_eco_first.odb: $(STAMPS)/eco.hash $(COUPLED)/route/SS.spef $(COUPLED)
 $(BUILD)/7_eco.odb: $(COUPLED)/eco/SS.spef $(COUPLED)/eco/FF.spef
 $(BUILD)/7_eco.odb: private export ECO_SPEF_DIR := $(COUPLED)/eco
 $(BUILD)/7_eco.odb: private export ECO_INPUT := $(BUILD)/7_eco_first.odb
+endif
 
 #---------------------------------------------------------------------------
 # Hand-off views
