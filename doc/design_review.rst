@@ -254,3 +254,54 @@ Two further points of the review name no case. The commit of the change is
 9aac3d7 ("Gate every SRAM macro's clock by its chip enable"), as the
 specification states. The gate's setup time of 62.6 ps is given for the
 descriptor table's gate only, and is not acted on.
+
+5. Findings on the atomic fetch (ECO 1)
+=======================================
+
+The plan of the change after release 1.2 (specification, section 11) was
+reviewed against the requirements and the rest of the plan by two readers
+with no part in it, working separately. Neither showed a fault in the
+functional change in the cases worked (order on one word, tags, replies,
+credits, errors, resets, scan). The findings below are in the ECO method.
+Each is fixed in the specification, except E6, which the measured design
+contradicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - Release 1.2's final database has fill or decap in every empty site, so a new cell overlaps one; removing it fails the frozen placement, and upsizing for repair widens a cell and moves its neighbour.
+     - Fill and decap are taken out only within 6 um of each new cell's logic and filled again; they are the ``[frozen]`` exception (``FILLER_*``), with the reason. Repair only by threshold swap, same-width size or buffer in a freed site. The cell bound counts refill.
+     - ``ame_eco1`` frozen placement item and ``cells_added`` goal; the ECO's log lists every fill cell taken out and put back
+   * - E2
+     - medium
+     - CI builds no routed database, so an early check of ``ame_eco1`` on a layout finds no input and fails every landing.
+     - CI runs the ECO level's early check on the patched RTL's synthesized netlist, with its lock, design and bench checks; its layout is judged in ``make signoff``.
+     - CI steps ``eco1-function`` and ``eco1-early``
+   * - E3
+     - medium
+     - With a changed tool version the rebuilt ``ame`` differs from release 1.2: generated names move, the script edits the wrong gate or stops, and ``[frozen]`` passes against a block that the chip team does not hold.
+     - The ECO checks release 1.2's final DEF and netlist hashes before it changes anything and stops on a mismatch; edit points are found from register names.
+     - ``make eco1-start-fails`` (a start DEF with one comment line added: the ECO stops and writes nothing); the release run's base final DEF equal to run 11's
+   * - E4
+     - low
+     - Section 8 of the plan gives clock trunks M5 to M7 and the first text of the change M5 and M6; a clock-layer report set from one would misjudge the other.
+     - The ECO touches no clock net, so the trunks stay as release 1.2 routed them (M5 and M6, within the requirement's M5 to M7).
+     - ``ame_eco1`` clock tree frozen item; the ECO stops if any of the 2,223 clock nets' wires differ from release 1.2's; ``make trunk-guard`` and ``check-clock-layers`` on the ECO layout
+   * - E5
+     - low
+     - The ECO netlist proved equal to a synthesis of the patch proves nothing about the patched RTL, if synthesis reads the changed decode differently from simulation.
+     - Sign-off's ``equiv`` compares with the resynthesized patch and its ``rtl`` check with the patched RTL itself, both on level ``ame_eco1``.
+     - ``ame_eco1`` equiv and rtl checks
+   * - E6
+     - medium (claimed)
+     - The candidate pair is registered, so an entry released at its response is allocated again two cycles later, and 32 entries give 65/32 = 2.03 cycles.
+     - Not acted on: the design counts the entry released at the last edge as a candidate (R1), and the signed-off bench measures 2.000 cycles at latency 62 with 32 entries (run 11). The fetch's rate is measured the same way.
+     - ``bench_fetch_cycles_per_op`` goal on ``ame_eco1``; ``bench_atomic_cycles_per_op`` on both levels

@@ -23,7 +23,8 @@ Dispatch is in order. The scoreboard holds the word address of every
 read-modify-write (RMW) in flight. A handler that touches such a word waits at
 the scoreboard, with everything behind it, until that RMW retires. An RMW
 retires when its write-back is queued at the request port ahead of any later
-request, or when a failed compare-and-swap needs no write.
+request, or when a failed compare-and-swap or a fetch (new in release 1.3,
+section 11) needs no write.
 
 The scoreboard depth ``SB_DEPTH`` is the one sizing parameter. It is 32, the
 planned value, and 24 to 32 is the accepted range.
@@ -649,3 +650,78 @@ Target                             Bad copy                         Failing line
 ``make input-delay-negative``      response entry 0 on the falling  ``host argument data ..., expected ...``
                                    edge (``invert_entry_gate.py``)  in ``test=input_delay`` alone
 =================================  ===============================  ==========================================
+
+11. Atomic fetch (release 1.3)
+==============================
+
+11.1 Operation
+--------------
+
+Release 1.3 makes atomic operation 14, reserved until release 1.2, a fetch:
+a read of one word that keeps its place among the handlers to that word and
+writes nothing back. Host libraries read counters with ``or`` and a zero
+operand, which costs the request port a write for each read and leaves the
+line written in the cache; a fetch costs only the read. Operation 15 stays a
+handler error.
+
+A fetch is an atomic in every respect but the write. It is dispatched as an
+RMW item, needs the window check (a fetch outside its window is a window
+error and counts in ``ERR_WINDOW``), takes a scoreboard entry and a tag, and
+reads its word. Its word stays held until its response, as for a failed
+compare-and-swap, so a later put or atomic to the word waits for it and an
+earlier one is seen by it. Its reply, when header bit 8 asks for one,
+carries status 0, the word's value before the operation and the word's
+address. It counts in no error counter, and ``ERR_HANDLER`` counts kind 0
+and operation 15 only. A core reset drops a fetch in flight as it drops any
+atomic, and a fetch leaves its word unchanged. The rate is that of the other
+atomics, one every 2 cycles at a cache latency of 62 cycles with 32 entries.
+
+11.2 Implementation
+-------------------
+
+The change touches two places of the RTL. The handler check in dispatch
+takes operation 15 alone (it took 14 and 15), and completion loads no
+write-back for a fetch, as for a failed compare. No register, port, clock,
+memory or scan cell is added. The package names the code (``OP_FETCH``), and
+the atomic unit's comment on operation 14 changes with it.
+
+The change is made as an ECO on release 1.2's routed database (ECO 1, level
+``ame_eco1``), since the layout is signed off and the chip team holds its
+views. Release 1.2's RTL, testbench, reference model, constraints and flow
+scripts stay as they are, so that make rebuilds that database. The RTL,
+model and testbench changes are patches in eco/, which make applies to a copy
+under the ECO's build folder. The ECO script (eco/eco1.tcl) works as follows.
+
+* It checks the rebuilt start against release 1.2's final DEF and netlist
+  hashes, typed into its settings, and stops before any change on a
+  mismatch.
+* It finds its edit points by register name. The handler check is the one
+  cell in the fan-in of the handler-error register that reads the DS
+  register's operation bits 3 to 1. Each operation bit of the completion
+  payload is the first net that all 32 entries' payload registers of that
+  bit reach, and the bit is taken from the net of its buffer tree nearest
+  the write-back buffer's full flag. The write-back load is the pin of the
+  full flag's input cell that takes ``completion_valid`` through buffers
+  alone.
+* It adds an OR of the old decode and the complement of operation bit 0
+  (the check is then operation 15), an OR of the four payload bits in the
+  sense that differs from 14 (not a fetch), and an AND of
+  ``completion_valid`` with it at the load pin.
+* The final database holds fill or decap in every empty site, so the ECO
+  takes out whole fill cells only within 6 um of the logic that each new
+  cell joins, places the cell there, and fills what stays empty. No placed
+  logic cell moves.
+* Nets that lost a pin are routed anew; nets that only gained one keep their
+  wires and are joined to the new pin. Every clock net must keep release
+  1.2's wires exactly, and the trunks stay on M5 and M6.
+* Timing of every touched path is read on the final layout's extraction with
+  the chip's buses (``make eco1-timing``), against release 1.2's margins:
+  setup at 0 ps and hold at 5 ps. Repair would be limited to threshold swaps,
+  sizes of the same width and buffers in freed sites; it was not needed.
+
+The frozen flow's final stage then writes the ECO's database, GDS and views
+in the ECO's build folder, and the same hand-off targets as release 1.2's
+build its hand-off. Level ``ame_eco1`` is signed off with the same limits as
+level ``ame``; its ``[frozen]`` table starts from release 1.2's final
+database and keeps ports, pins, pin order, outline, clock tree and
+placement, with fill and decap cells as the only exception.
