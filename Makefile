@@ -394,6 +394,7 @@ include tb/tb.mk
 -include scripts/coupling.mk
 -include scripts/records.mk
 include eco/eco1.mk
+include eco/function.mk
 
 #---------------------------------------------------------------------------
 # Clean
