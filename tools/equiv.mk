@@ -73,3 +73,38 @@ equiv-fails: $(EQUIV_DIR)/in/placed.v
 	@test "$$(cat $(EQUIV_DIR)/bad.status)" = 1 || \
 	    { echo "equiv-fails: eqcheck did not find the changed gate, see $(EQUIV_DIR)/bad.log"; exit 1; }
 	@echo "equiv-fails: the changed gate is found, as it must be"
+
+#---------------------------------------------------------------------------
+# ECO 1
+#---------------------------------------------------------------------------
+
+# A netlist of level ame_eco1 against the patched RTL, with the stages of
+# the patched synthesis as hints. The final netlist exists only after the
+# layout ECO, so another one can be given as ECO1_NETLIST.
+ECO1_NETLIST    ?= $(ECO1)/views/ame.v
+ECO1_EQUIV_DIR  ?= $(ECO1)/equiv
+
+.PHONY: eco1-equiv eco1-equiv-fails
+
+eco1-equiv: EQUIV_DIR = $(ECO1_EQUIV_DIR)
+eco1-equiv: eco1-synth
+	@test -f $(ECO1_NETLIST) || { echo "eco1-equiv: no netlist $(ECO1_NETLIST)"; exit 1; }
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(ECO1_RTL) > $(EQUIV_DIR)/ref.log 2>&1
+	@if grep -E '^(undriven|z|latch|full_case|parallel_case|stop) ' $(EQUIV_DIR)/in/ref.findings; then \
+	    echo "eco1-equiv: the reference holds findings beyond the reads past an end that the job allows"; exit 1; fi
+	cp -r $(ECO1)/1_synth_stages $(EQUIV_DIR)/in/stages
+	python3 tools/equiv_netlist.py $(ECO1_NETLIST) $(EQUIV_DIR)/in/netlist.v scan_out
+	@$(call equiv_job,netlist.v,netlist)
+	@$(call equiv_run,netlist)
+	@test "$$(cat $(EQUIV_DIR)/netlist.status)" = 0 || \
+	    { echo "eco1-equiv: $(ECO1_NETLIST) not proved, see $(EQUIV_DIR)/netlist.log"; exit 1; }
+
+# Release 1.2's synthesized netlist still treats operation 14 as a handler
+# error, so against the patched RTL it must end in a difference
+eco1-equiv-fails: $(BUILD)/1_synth.v
+	-@$(MAKE) --no-print-directory eco1-equiv ECO1_NETLIST=$(BUILD)/1_synth.v ECO1_EQUIV_DIR=$(ECO1)/equiv_release
+	@test "$$(cat $(ECO1)/equiv_release/netlist.status)" = 1 || \
+	    { echo "eco1-equiv-fails: release 1.2's netlist was not found to differ, see $(ECO1)/equiv_release/netlist.log"; exit 1; }
+	@echo "eco1-equiv-fails: release 1.2's netlist differs from the patched RTL, as it must"
