@@ -326,10 +326,17 @@ check-handoff-sdc-fails:
 
 .PHONY: release
 
-# Views that fit the repository are copied to release/; the netlist, GDS
+# Views that fit the repository are copied to RELEASE; the netlist, GDS
 # and parasitics stay build products, and only their hashes are kept. Each
-# entry is view:target:kept, with the target that makes the view.
-RELEASE         := release
+# entry is view:target:kept, with the target that makes the view. The
+# views come from RELEASE_HANDOFF, which the target RELEASE_FROM builds.
+# Release 1.2's views, from level ame's hand-off, stand in release/1.2;
+# a later level writes release/ from its own hand-off folder, for example
+# make release RELEASE=release RELEASE_HANDOFF=build/ame_eco1/handoff
+# RELEASE_FROM=(the target that builds that folder).
+RELEASE         := release/1.2
+RELEASE_HANDOFF := $(HANDOFF)
+RELEASE_FROM    := handoff
 RELEASE_VIEWS   := ame.lef:final:release ame_ss.lib:views:release ame_ff.lib:views:release \
                    ame_func.sdc:handoff:release ame_shift.sdc:handoff:release \
                    ame_func_ff.sdc:handoff:release ame_shift_ff.sdc:handoff:release \
@@ -337,11 +344,11 @@ RELEASE_VIEWS   := ame.lef:final:release ame_ss.lib:views:release ame_ff.lib:vie
                    ame.v:final:build ame.gds:gds:build ame.spef:final:build \
                    ame_ss.spef:views:build ame_ff.spef:views:build
 
-release: handoff
+release: $(RELEASE_FROM)
 	@mkdir -p $(RELEASE)
 	for entry in $(filter %:release,$(RELEASE_VIEWS)); do \
-	    cp $(HANDOFF)/$${entry%%:*} $(RELEASE)/; done
-	python3 scripts/release_manifest.py --built $(HANDOFF) --release $(RELEASE) \
+	    cp $(RELEASE_HANDOFF)/$${entry%%:*} $(RELEASE)/; done
+	python3 scripts/release_manifest.py --built $(RELEASE_HANDOFF) --release $(RELEASE) \
 	    $(addprefix --view ,$(RELEASE_VIEWS)) --out $(RELEASE)/manifest.txt
 
 # Every stage from an empty build folder, the sign-off command, then the

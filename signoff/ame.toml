@@ -117,43 +117,44 @@ reason = "notification bits 23:19 hold no field and are zero by the specificatio
 # Hand-off views
 #---------------------------------------------------------------------------
 
-# The views committed under release/ must equal those that make handoff
-# has just built. The netlist, GDS and parasitics are not committed; the
-# manifest holds their hashes.
+# The views committed under release/1.2 must equal those that make handoff
+# has just built. Release 1.2's views are kept there, since release/ holds
+# the views of the level after ECO 1. The netlist, GDS and parasitics are
+# not committed; the manifest holds their hashes.
 [[rebuilt]]
-committed = "release/ame.lef"
+committed = "release/1.2/ame.lef"
 built     = "build/handoff/ame.lef"
 
 [[rebuilt]]
-committed = "release/ame_ss.lib"
+committed = "release/1.2/ame_ss.lib"
 built     = "build/handoff/ame_ss.lib"
 
 [[rebuilt]]
-committed = "release/ame_ff.lib"
+committed = "release/1.2/ame_ff.lib"
 built     = "build/handoff/ame_ff.lib"
 
 [[rebuilt]]
-committed = "release/ame_func.sdc"
+committed = "release/1.2/ame_func.sdc"
 built     = "build/handoff/ame_func.sdc"
 
 [[rebuilt]]
-committed = "release/ame_shift.sdc"
+committed = "release/1.2/ame_shift.sdc"
 built     = "build/handoff/ame_shift.sdc"
 
 [[rebuilt]]
-committed = "release/ame_func_ff.sdc"
+committed = "release/1.2/ame_func_ff.sdc"
 built     = "build/handoff/ame_func_ff.sdc"
 
 [[rebuilt]]
-committed = "release/ame_shift_ff.sdc"
+committed = "release/1.2/ame_shift_ff.sdc"
 built     = "build/handoff/ame_shift_ff.sdc"
 
 [[rebuilt]]
-committed = "release/grade.tcl"
+committed = "release/1.2/grade.tcl"
 built     = "build/handoff/grade.tcl"
 
 [[rebuilt]]
-committed = "release/ame_scan_chains.txt"
+committed = "release/1.2/ame_scan_chains.txt"
 built     = "build/handoff/ame_scan_chains.txt"
 
 #---------------------------------------------------------------------------
