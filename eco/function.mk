@@ -29,13 +29,13 @@ $(ECO1)/1_synth.v: $(STAMPS)/eco1_synth.hash
 ECO1_RESET_X_DIR  := $(ECO1)/reset_x
 ECO1_RESET_X_COPY := $(ECO1_RESET_X_DIR)/enable_unreset
 ECO1_RESET_X_TB    = $(ECO1_SRC)/tb/reset_x_tb.sv
-ECO1_RTL_FILES     = $(subst model/,$(ECO1_SRC)/model/,$(subst rtl/,$(ECO1_SRC)/rtl/,$(RTL_FILES)))
+ECO1_RESET_X_RTL     = $(subst model/,$(ECO1_SRC)/model/,$(subst rtl/,$(ECO1_SRC)/rtl/,$(RTL_FILES)))
 
 .PHONY: eco1-reset-x eco1-reset-x-negative
 
 eco1-reset-x: $(ECO1_SRC)/patched
 	@mkdir -p $(ECO1_RESET_X_DIR)
-	$(call four_state_run,reset_x_tb,$(ECO1_RTL_FILES) $(ECO1_RESET_X_TB),$(CELL_MODELS),,$(ECO1_RESET_X_DIR)/reset_x.log); \
+	$(call four_state_run,reset_x_tb,$(ECO1_RESET_X_RTL) $(ECO1_RESET_X_TB),$(CELL_MODELS),,$(ECO1_RESET_X_DIR)/reset_x.log); \
 	status=$$?; grep 'RESET-X' $(ECO1_RESET_X_DIR)/reset_x.log; exit $$status
 
 # The same faults as reset-x-negative, the unreset enable on a copy of the
@@ -44,13 +44,13 @@ eco1-reset-x-negative: $(ECO1_SRC)/patched
 	@mkdir -p $(ECO1_RESET_X_DIR)
 	@for fault in $(RESET_X_FAULTS); do \
 	  plusarg=$${fault%%:*}; reason=$${fault#*:}; log=$(ECO1_RESET_X_DIR)/reset_x_$$plusarg.log; \
-	  if $(call four_state_run,reset_x_tb,$(ECO1_RTL_FILES) $(ECO1_RESET_X_TB),$(CELL_MODELS),+$$plusarg,$$log); \
+	  if $(call four_state_run,reset_x_tb,$(ECO1_RESET_X_RTL) $(ECO1_RESET_X_TB),$(CELL_MODELS),+$$plusarg,$$log); \
 	  then echo "eco1-reset-x passed with +$$plusarg"; exit 1; fi; \
 	  grep 'RESET-X' $$log; \
 	  grep -q "RESET-X FAIL: .*$$reason" $$log || { echo "eco1-reset-x failed with +$$plusarg, but not on '$$reason'"; exit 1; }; \
 	done; \
 	python3 tests/cases/reset_faults.py enable_unreset $(ECO1_SRC)/rtl $(ECO1_RESET_X_COPY)/rtl > /dev/null; \
-	files="$$(echo $(ECO1_RTL_FILES) | sed "s|$(ECO1_SRC)/rtl/|$(ECO1_RESET_X_COPY)/rtl/|g")"; \
+	files="$$(echo $(ECO1_RESET_X_RTL) | sed "s|$(ECO1_SRC)/rtl/|$(ECO1_RESET_X_COPY)/rtl/|g")"; \
 	log=$(ECO1_RESET_X_COPY)/reset_x.log; \
 	if $(call four_state_run,reset_x_tb,$$files $(ECO1_RESET_X_TB),$(CELL_MODELS),,$$log); \
 	then echo "eco1-reset-x passed with the reply queue's enable left unreset"; exit 1; fi; \
