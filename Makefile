@@ -179,6 +179,8 @@ include tools/equiv.mk
 
 # Steps run in turn and are timed, and the first failure ends the run. A
 # sign-off run with --only or --early passes only with SIGNOFF PARTIAL.
+# Level ame_eco1's coverage and mutants are left to its whole sign-off
+# run, since with them CI would take well over 25 minutes.
 ci:
 	@begin=$$(date +%s); \
 	step() { \
@@ -190,6 +192,11 @@ ci:
 	partial() { \
 	    local out=$$1; shift; mkdir -p $$(dirname $$out); \
 	    signoff run signoff/ame.toml -j $(THREADS) --out $$out "$$@" 2>&1 | tee $$out.log && \
+	    tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL'; \
+	}; \
+	eco1_partial() { \
+	    local out=$$1; shift; mkdir -p $$(dirname $$out); \
+	    signoff run signoff/ame_eco1.toml -j $(THREADS) --out $$out "$$@" 2>&1 | tee $$out.log && \
 	    tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL'; \
 	}; \
 	step function           partial build/signoff_ci --only lock,design,bench,coverage,mutants; \
@@ -205,6 +212,14 @@ ci:
 	step equiv-fails        $(MAKE) --no-print-directory equiv-fails; \
 	step early              partial build/signoff_early --early $(BUILD)/4_place.def; \
 	step floorplan-fails    $(MAKE) --no-print-directory check-floorplan-fails; \
+	step eco1-src           $(MAKE) --no-print-directory eco1-src; \
+	step eco1-synth         $(MAKE) --no-print-directory eco1-synth; \
+	step eco1-reset-x       $(MAKE) --no-print-directory eco1-reset-x eco1-reset-x-negative; \
+	step eco1-function      eco1_partial build/signoff_ci_eco1 --only lock,design,bench; \
+	step eco1-early         eco1_partial build/signoff_early_eco1 --early $(ECO1)/1_synth.v; \
+	if [ -f eco/bench.mk ]; then \
+	    step eco1-fetch-fails $(MAKE) --no-print-directory eco1-fetch-negative; \
+	else echo "ci: eco1-fetch-fails not run, since eco/bench.mk is not there"; fi; \
 	echo "ci: every step passed in $$(( $$(date +%s) - begin )) s"
 
 #---------------------------------------------------------------------------
