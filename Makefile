@@ -186,6 +186,8 @@ include tools/equiv.mk
 
 # Steps run in turn and are timed, and the first failure ends the run. A
 # sign-off run with --only or --early passes only with SIGNOFF PARTIAL.
+# Level ame_eco1's coverage and mutants are left to its whole sign-off
+# run, since with them CI would take well over 25 minutes.
 ci:
 	@begin=$$(date +%s); \
 	step() { \
@@ -197,6 +199,11 @@ ci:
 	partial() { \
 	    local out=$$1; shift; mkdir -p $$(dirname $$out); \
 	    signoff run signoff/ame.toml -j $(THREADS) --out $$out "$$@" 2>&1 | tee $$out.log && \
+	    tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL'; \
+	}; \
+	eco1_partial() { \
+	    local out=$$1; shift; mkdir -p $$(dirname $$out); \
+	    signoff run signoff/ame_eco1.toml -j $(THREADS) --out $$out "$$@" 2>&1 | tee $$out.log && \
 	    tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL'; \
 	}; \
 	step function           partial build/signoff_ci --only lock,design,bench,coverage,mutants; \
@@ -212,6 +219,14 @@ ci:
 	step equiv-fails        $(MAKE) --no-print-directory equiv-fails; \
 	step early              partial build/signoff_early --early $(BUILD)/4_place.def; \
 	step floorplan-fails    $(MAKE) --no-print-directory check-floorplan-fails; \
+	step eco1-src           $(MAKE) --no-print-directory eco1-src; \
+	step eco1-synth         $(MAKE) --no-print-directory eco1-synth; \
+	step eco1-reset-x       $(MAKE) --no-print-directory eco1-reset-x eco1-reset-x-negative; \
+	step eco1-function      eco1_partial build/signoff_ci_eco1 --only lock,design,bench; \
+	step eco1-early         eco1_partial build/signoff_early_eco1 --early $(ECO1)/1_synth.v; \
+	if [ -f eco/bench.mk ]; then \
+	    step eco1-fetch-fails $(MAKE) --no-print-directory eco1-fetch-negative; \
+	else echo "ci: eco1-fetch-fails not run, since eco/bench.mk is not there"; fi; \
 	echo "ci: every step passed in $$(( $$(date +%s) - begin )) s"
 
 #---------------------------------------------------------------------------
@@ -333,10 +348,17 @@ check-handoff-sdc-fails:
 
 .PHONY: release
 
-# Views that fit the repository are copied to release/; the netlist, GDS
+# Views that fit the repository are copied to RELEASE; the netlist, GDS
 # and parasitics stay build products, and only their hashes are kept. Each
-# entry is view:target:kept, with the target that makes the view.
-RELEASE         := release
+# entry is view:target:kept, with the target that makes the view. The
+# views come from RELEASE_HANDOFF, which the target RELEASE_FROM builds.
+# Release 1.2's views, from level ame's hand-off, stand in release/1.2;
+# a later level writes release/ from its own hand-off folder, for example
+# make release RELEASE=release RELEASE_HANDOFF=build/ame_eco1/handoff
+# RELEASE_FROM=(the target that builds that folder).
+RELEASE         := release/1.2
+RELEASE_HANDOFF := $(HANDOFF)
+RELEASE_FROM    := handoff
 RELEASE_VIEWS   := ame.lef:final:release ame_ss.lib:views:release ame_ff.lib:views:release \
                    ame_func.sdc:handoff:release ame_shift.sdc:handoff:release \
                    ame_func_ff.sdc:handoff:release ame_shift_ff.sdc:handoff:release \
@@ -344,11 +366,11 @@ RELEASE_VIEWS   := ame.lef:final:release ame_ss.lib:views:release ame_ff.lib:vie
                    ame.v:final:build ame.gds:gds:build ame.spef:final:build \
                    ame_ss.spef:views:build ame_ff.spef:views:build
 
-release: handoff
+release: $(RELEASE_FROM)
 	@mkdir -p $(RELEASE)
 	for entry in $(filter %:release,$(RELEASE_VIEWS)); do \
-	    cp $(HANDOFF)/$${entry%%:*} $(RELEASE)/; done
-	python3 scripts/release_manifest.py --built $(HANDOFF) --release $(RELEASE) \
+	    cp $(RELEASE_HANDOFF)/$${entry%%:*} $(RELEASE)/; done
+	python3 scripts/release_manifest.py --built $(RELEASE_HANDOFF) --release $(RELEASE) \
 	    $(addprefix --view ,$(RELEASE_VIEWS)) --out $(RELEASE)/manifest.txt
 
 # Every stage of both levels from empty build folders: release 1.2's
@@ -420,6 +442,7 @@ include tb/tb.mk
 -include scripts/coupling.mk
 -include scripts/records.mk
 include eco/eco1.mk
+include eco/function.mk
 
 #---------------------------------------------------------------------------
 # Clean
