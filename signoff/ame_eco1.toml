@@ -138,10 +138,11 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # which carry only the grid, nor the vias V7 and V8 that join it down to M7
 layers = ["V7", "M8", "V8", "M9"]
 
-# Every fill and decap cell is named FILLER_*. The ECO removes them only in a
-# small window round each new cell, and fills the rest of the window again.
-except = ["FILLER_*"]
-reason = "fill and decap cells are taken out round each new cell and put back after it is placed"
+# The ECO takes fill and decap cells (all named FILLER_*) out only round
+# each new cell and fills the rest of each window again. The placement item
+# does not count fill or decap cells, and an exception that matches no
+# change is refused, so none is listed; the ECO's log (reports/eco1.txt)
+# names every fill cell taken out and put back.
 
 #---------------------------------------------------------------------------
 # Hand-off views
