@@ -34,6 +34,9 @@ $(STAMPS)/$(1).hash: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# A build folder whose routed database comes from an ECO (ROUTED_START=1)
+# has no stages before the final one: 7_eco.odb is its input.
+ifndef ROUTED_START
 $(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(SETTINGS)))
 $(eval $(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(CONSTRAINTS) $(SETTINGS)))
 $(eval $(call content_stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(CONSTRAINTS) $(SETTINGS)))
@@ -41,6 +44,7 @@ $(eval $(call content_stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINT
 $(eval $(call content_stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl $(CONSTRAINTS) $(BACK_END)))
 $(eval $(call content_stamp,route,$(BUILD)/5_cts.odb flow/route.tcl $(CONSTRAINTS) $(BACK_END)))
 $(eval $(call content_stamp,eco,$(BUILD)/6_route.odb flow/eco.tcl $(CONSTRAINTS) $(BACK_END)))
+endif
 $(eval $(call content_stamp,final,$(BUILD)/7_eco.odb flow/final.tcl $(CONSTRAINTS) $(BACK_END)))
 
 FORCE:
@@ -60,6 +64,7 @@ route:     $(BUILD)/6_route.odb
 eco:       $(BUILD)/7_eco.odb
 final:     $(BUILD)/8_final.odb
 
+ifndef ROUTED_START
 $(BUILD)/1_synth.v: $(STAMPS)/synth.hash
 	$(SYNTH) $(BUILD) $(THREADS) $(RTL) 2>&1 | tee $(BUILD)/1_synth.log
 
@@ -80,6 +85,8 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
+
+endif
 
 $(BUILD)/8_final.odb: $(STAMPS)/final.hash
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/8_final.log
@@ -179,6 +186,8 @@ include tools/equiv.mk
 
 # Steps run in turn and are timed, and the first failure ends the run. A
 # sign-off run with --only or --early passes only with SIGNOFF PARTIAL.
+# Level ame_eco1's coverage and mutants are left to its whole sign-off
+# run, since with them CI would take well over 25 minutes.
 ci:
 	@begin=$$(date +%s); \
 	step() { \
@@ -190,6 +199,11 @@ ci:
 	partial() { \
 	    local out=$$1; shift; mkdir -p $$(dirname $$out); \
 	    signoff run signoff/ame.toml -j $(THREADS) --out $$out "$$@" 2>&1 | tee $$out.log && \
+	    tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL'; \
+	}; \
+	eco1_partial() { \
+	    local out=$$1; shift; mkdir -p $$(dirname $$out); \
+	    signoff run signoff/ame_eco1.toml -j $(THREADS) --out $$out "$$@" 2>&1 | tee $$out.log && \
 	    tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL'; \
 	}; \
 	step function           partial build/signoff_ci --only lock,design,bench,coverage,mutants; \
@@ -205,6 +219,14 @@ ci:
 	step equiv-fails        $(MAKE) --no-print-directory equiv-fails; \
 	step early              partial build/signoff_early --early $(BUILD)/4_place.def; \
 	step floorplan-fails    $(MAKE) --no-print-directory check-floorplan-fails; \
+	step eco1-src           $(MAKE) --no-print-directory eco1-src; \
+	step eco1-synth         $(MAKE) --no-print-directory eco1-synth; \
+	step eco1-reset-x       $(MAKE) --no-print-directory eco1-reset-x eco1-reset-x-negative; \
+	step eco1-function      eco1_partial build/signoff_ci_eco1 --only lock,design,bench; \
+	step eco1-early         eco1_partial build/signoff_early_eco1 --early $(ECO1)/1_synth.v; \
+	if [ -f eco/bench.mk ]; then \
+	    step eco1-fetch-fails $(MAKE) --no-print-directory eco1-fetch-negative; \
+	else echo "ci: eco1-fetch-fails not run, since eco/bench.mk is not there"; fi; \
 	echo "ci: every step passed in $$(( $$(date +%s) - begin )) s"
 
 #---------------------------------------------------------------------------
@@ -326,10 +348,17 @@ check-handoff-sdc-fails:
 
 .PHONY: release
 
-# Views that fit the repository are copied to release/; the netlist, GDS
+# Views that fit the repository are copied to RELEASE; the netlist, GDS
 # and parasitics stay build products, and only their hashes are kept. Each
-# entry is view:target:kept, with the target that makes the view.
-RELEASE         := release
+# entry is view:target:kept, with the target that makes the view. The
+# views come from RELEASE_HANDOFF, which the target RELEASE_FROM builds.
+# Release 1.2's views, from level ame's hand-off, stand in release/1.2;
+# a later level writes release/ from its own hand-off folder, for example
+# make release RELEASE=release RELEASE_HANDOFF=build/ame_eco1/handoff
+# RELEASE_FROM=(the target that builds that folder).
+RELEASE         := release/1.2
+RELEASE_HANDOFF := $(HANDOFF)
+RELEASE_FROM    := handoff
 RELEASE_VIEWS   := ame.lef:final:release ame_ss.lib:views:release ame_ff.lib:views:release \
                    ame_func.sdc:handoff:release ame_shift.sdc:handoff:release \
                    ame_func_ff.sdc:handoff:release ame_shift_ff.sdc:handoff:release \
@@ -337,33 +366,52 @@ RELEASE_VIEWS   := ame.lef:final:release ame_ss.lib:views:release ame_ff.lib:vie
                    ame.v:final:build ame.gds:gds:build ame.spef:final:build \
                    ame_ss.spef:views:build ame_ff.spef:views:build
 
-release: handoff
+release: $(RELEASE_FROM)
 	@mkdir -p $(RELEASE)
 	for entry in $(filter %:release,$(RELEASE_VIEWS)); do \
-	    cp $(HANDOFF)/$${entry%%:*} $(RELEASE)/; done
-	python3 scripts/release_manifest.py --built $(HANDOFF) --release $(RELEASE) \
+	    cp $(RELEASE_HANDOFF)/$${entry%%:*} $(RELEASE)/; done
+	python3 scripts/release_manifest.py --built $(RELEASE_HANDOFF) --release $(RELEASE) \
 	    $(addprefix --view ,$(RELEASE_VIEWS)) --out $(RELEASE)/manifest.txt
 
-# Every stage from an empty build folder, the sign-off command, then the
-# project's own checks. Every step runs; the target fails if any failed.
-# SIGNOFF_FLAGS passes more options to the sign-off command, such as
-# --record after a change that moves its figures.
+# Every stage of both levels from empty build folders: release 1.2's
+# layout, ECO 1 on it, the sign-off command at each level and the
+# project's own checks. The sign-off runs go in turn beside the own checks,
+# which take a third of the threads. Every step runs; the target fails if
+# any failed. SIGNOFF_FLAGS passes more options to the sign-off command,
+# such as --record after a change that moves its figures.
 SIGNOFF_FLAGS   :=
+SIGNOFF_LOGS    := build/signoff_logs
+CHECK_THREADS   := 4
 
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO1) $(HANDOFF) $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory final handoff
-	@status=0; \
-	run() { \
+	$(MAKE) --no-print-directory eco1
+	@mkdir -p $(SIGNOFF_LOGS)
+	@run() { \
 	    local name=$$1; shift; echo "signoff: $$name"; \
-	    if "$$@"; then echo "signoff: $$name passed"; else echo "signoff: $$name FAILED"; status=1; fi; \
+	    if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "signoff: $$name passed"; \
+	    else echo "signoff: $$name FAILED, see $(SIGNOFF_LOGS)/$$name.log"; return 1; fi; \
 	}; \
-	run sign-off          signoff run signoff/ame.toml -j $(THREADS) $(SIGNOFF_FLAGS); \
-	run backend-checks    $(MAKE) --no-print-directory -k backend-checks; \
-	run coupled-timing    $(MAKE) --no-print-directory coupled-timing; \
-	run handoff-sdc       $(MAKE) --no-print-directory check-handoff-sdc; \
-	run reset-x           $(MAKE) --no-print-directory reset-x; \
-	run bench-depth24     $(MAKE) --no-print-directory bench-depth24; \
+	checks="$(MAKE) --no-print-directory THREADS=$(CHECK_THREADS)"; \
+	( status=0; \
+	  run sign-off          signoff run signoff/ame.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  run sign-off-eco1     signoff run signoff/ame_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  exit $$status ) & signoff_lane=$$!; \
+	( status=0; \
+	  run backend-checks    $$checks -k backend-checks trunk-guard || status=1; \
+	  run coupled-timing    $$checks coupled-timing || status=1; \
+	  run handoff-sdc       $$checks check-handoff-sdc || status=1; \
+	  run reset-x           $$checks reset-x || status=1; \
+	  run bench-depth24     $$checks bench-depth24 || status=1; \
+	  run eco1-checks       $$checks eco1-checks || status=1; \
+	  run eco1-start-fails  $$checks eco1-start-fails || status=1; \
+	  run eco1-reset-x      $$checks eco1-reset-x || status=1; \
+	  exit $$status ) & check_lane=$$!; \
+	status=0; \
+	wait $$signoff_lane || status=1; \
+	wait $$check_lane || status=1; \
+	for level in sign-off sign-off-eco1; do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done; \
 	exit $$status
 
 #---------------------------------------------------------------------------
@@ -394,6 +442,7 @@ include tb/tb.mk
 -include scripts/coupling.mk
 -include scripts/records.mk
 include eco/eco1.mk
+include eco/function.mk
 include eco/bench.mk
 
 #---------------------------------------------------------------------------
