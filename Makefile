@@ -187,7 +187,8 @@ include tools/equiv.mk
 # Steps run in turn and are timed, and the first failure ends the run. A
 # sign-off run with --only or --early passes only with SIGNOFF PARTIAL.
 # Level ame_eco1's coverage and mutants are left to its whole sign-off
-# run, since with them CI would take well over 25 minutes.
+# run, and its fetch negatives (four bench builds) to make signoff, since
+# with them CI would take well over 25 minutes.
 ci:
 	@begin=$$(date +%s); \
 	step() { \
@@ -224,9 +225,6 @@ ci:
 	step eco1-reset-x       $(MAKE) --no-print-directory eco1-reset-x eco1-reset-x-negative; \
 	step eco1-function      eco1_partial build/signoff_ci_eco1 --only lock,design,bench; \
 	step eco1-early         eco1_partial build/signoff_early_eco1 --early $(ECO1)/1_synth.v; \
-	if [ -f eco/bench.mk ]; then \
-	    step eco1-fetch-fails $(MAKE) --no-print-directory eco1-fetch-negative; \
-	else echo "ci: eco1-fetch-fails not run, since eco/bench.mk is not there"; fi; \
 	echo "ci: every step passed in $$(( $$(date +%s) - begin )) s"
 
 #---------------------------------------------------------------------------
@@ -407,6 +405,7 @@ signoff:
 	  run eco1-checks       $$checks eco1-checks || status=1; \
 	  run eco1-start-fails  $$checks eco1-start-fails || status=1; \
 	  run eco1-reset-x      $$checks eco1-reset-x || status=1; \
+	  run eco1-fetch-fails  $$checks eco1-fetch-negative || status=1; \
 	  exit $$status ) & check_lane=$$!; \
 	status=0; \
 	wait $$signoff_lane || status=1; \
