@@ -566,7 +566,20 @@ Run                        Sign-off     Content
 ``test=reset_commit``      extra        commits held across core resets (section 10.2)
 ``test=reg_first_cycle``   none         accesses after register-port resets (section 10.2)
 ``test=input_delay``       own          core inputs at their external delays (section 10.3)
+``test=fetch``             own, extra   the fetch of release 1.3 (section 11.3), level
+                                        ``ame_eco1`` only
 =========================  ===========  ==================================================
+
+Level ``ame_eco1`` (release 1.3) runs the same testbench, patched by
+eco/tb.patch, on the patched RTL. The sign-off bench holds at most twelve
+runs, so its own bench has ``test=fetch`` in place of ``test=random`` with
+seed 2, which moves to its extra bench. The patch changes one expectation of
+release 1.2: random messages with operation 14 may now be window errors too,
+since 14 is no longer a handler error, which changes the stimulus of every
+random-traffic run after its first fetch. Two port checks run in every run:
+no write request leaves for a fetch, and no read or write of a fetch's word
+is offered before that fetch's response. ``make eco1-bench`` runs every run
+of the patched bench with and without the binds.
 
 10.2 First cycle after a reset
 ------------------------------
@@ -649,6 +662,19 @@ Target                             Bad copy                         Failing line
                                    (``late_first_access.py``)       after the register-port reset``
 ``make input-delay-negative``      response entry 0 on the falling  ``host argument data ..., expected ...``
                                    edge (``invert_entry_gate.py``)  in ``test=input_delay`` alone
+``make eco1-fetch-negative``       a fetch loads the write-back     ``write request to word ... with tag ...
+                                   buffer (``fetch_faults.py``)     for the fetch of message ...``
+``make eco1-fetch-negative``       ``ERR_HANDLER`` counts fetches   ``ERR_HANDLER reads 32 after fetches
+                                   (``fetch_faults.py``)            alone, expected 0``
+``make eco1-fetch-negative``       a fetch passes entries that      ``read of word ... offered before the
+                                   hold its word                    response of the fetch of message ...``
+                                   (``fetch_faults.py``)
+``make eco1-reset-x-negative``     the faults of                    as ``make reset-x-negative``, on the
+                                   ``reset-x-negative`` on the      patched RTL
+                                   patched RTL
+``make eco1-start-fails``          release 1.2's final DEF with a   ``start file .../8_final.def has sha256
+                                   comment line added               ..., release 1.2 has ...; nothing
+                                                                    changed``
 =================================  ===============================  ==========================================
 
 11. Atomic fetch (release 1.3)
@@ -725,3 +751,19 @@ build its hand-off. Level ``ame_eco1`` is signed off with the same limits as
 level ``ame``; its ``[frozen]`` table starts from release 1.2's final
 database and keeps ports, pins, pin order, outline, clock tree and
 placement, with fill and decap cells as the only exception.
+
+11.3 Verification
+-----------------
+
+The fetch is tested by ``test=fetch`` of the patched bench, written from the
+interface document. It runs a fetch between puts and atomics to one word in
+mid-traffic, a fetch right after a failed and a successful compare-and-swap
+to its word with the request port stalled around the response, fetches with
+and without a reply and with window errors, operation 15 beside fetches with
+the error counters read back, 2,000 fetches at full rate at a cache latency
+of 62 with 32 entries (FIGURE ``fetch_cycles_per_op``, at most 2.0 as the
+goal ``bench_fetch_cycles_per_op`` of level ``ame_eco1``), and a core reset
+with fetches in flight and a fetch whose header handshake falls in the first
+cycle after the reset ends. Sign-off's ``equiv`` compares the ECO's netlist
+with the patched RTL resynthesized, and its ``rtl`` check with the patched
+RTL itself.
