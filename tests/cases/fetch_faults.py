@@ -11,9 +11,7 @@
 # fetch at the scoreboard pass the entries that hold its word, so it can
 # read the word before an earlier fetch's response.
 
-import os
-import shutil
-import sys
+from rtl_fault import plant
 
 # case: (file, text, replacement)
 CASES = {
@@ -32,20 +30,4 @@ CASES = {
 }
 
 
-def main():
-    case, source, target = sys.argv[1:4]
-    if case not in CASES:
-        sys.exit(f"fetch_faults: no case {case}")
-    name, text, replacement = CASES[case]
-    shutil.rmtree(target, ignore_errors=True)
-    shutil.copytree(source, target)
-
-    path = os.path.join(target, name)
-    content = open(path).read()
-    if content.count(text) != 1:
-        sys.exit(f"fetch_faults: the text of {case} is not in {name} once")
-    open(path, "w").write(content.replace(text, replacement))
-    print(f"fetch_faults: {case} changed in {path}")
-
-
-main()
+plant("fetch_faults", CASES)

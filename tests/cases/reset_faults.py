@@ -11,9 +11,7 @@
 # queue's fill count, from which its macro's chip enable is decoded, out of
 # the core reset, so that enable is unknown once the resets have acted.
 
-import os
-import shutil
-import sys
+from rtl_fault import plant
 
 # case: (file, text, replacement)
 CASES = {
@@ -26,20 +24,4 @@ CASES = {
 }
 
 
-def main():
-    case, source, target = sys.argv[1:4]
-    if case not in CASES:
-        sys.exit(f"reset_faults: no case {case}")
-    name, text, replacement = CASES[case]
-    shutil.rmtree(target, ignore_errors=True)
-    shutil.copytree(source, target)
-
-    path = os.path.join(target, name)
-    content = open(path).read()
-    if content.count(text) != 1:
-        sys.exit(f"reset_faults: the text of {case} is not in {name} once")
-    open(path, "w").write(content.replace(text, replacement))
-    print(f"reset_faults: {case} changed in {path}")
-
-
-main()
+plant("reset_faults", CASES)
