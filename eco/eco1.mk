@@ -57,8 +57,10 @@ ECO1_MAKE       := $(MAKE) --no-print-directory BUILD=$(ECO1) ROUTED_START=1 HAN
 
 .PHONY: eco1 eco1-timing eco1-checks
 
-# Final database, views, GDS and hand-off of ECO 1
+# Final database, views, GDS and hand-off of ECO 1, with the patched
+# sources and their synthesis, which the level's sign-off reads
 eco1: $(ECO1)/7_eco.odb
+	$(MAKE) --no-print-directory eco1-synth
 	$(ECO1_MAKE) final handoff
 	$(ECO1_MAKE) eco1-timing
 
