@@ -148,6 +148,26 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows
      - 10,160
      - :doc:`run11_release`
+   * - 13
+     - release 1.2's (commit 725e459); ECO 1 on its layout
+     - both levels: ame signed off, ame_eco1 failed on missing patched files
+     - +24.2 (ame), +25.3 (ame_eco1)
+     - 0
+     - +4.2
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,160 / 10,161
+     - :doc:`run13_eco1`
+   * - 14
+     - ECO 1 (commit d52e131), run 13's build
+     - sign-off of ame_eco1, with record
+     - +25.3
+     - 0
+     - +4.2
+     - 0
+     - see summary
+     - 10,161
+     - :doc:`run13_eco1`
 
 The M7 jog on a clock trunk in the first build of release 1.1 (commit 57d0882)
 and the route stage rerun on a copy of its clock tree are recorded in
