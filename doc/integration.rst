@@ -10,14 +10,21 @@ ASAP7, with ten fake RAM macros inside it, timed at 850 MHz (``clk``, 1.176 ns)
 under the long-life grade of the specification (section 8). It is released as
 version 1.2 from commit c04579f (run 12, the release run, with the record of
 run 11). Every figure below comes from those runs unless another source is
-named. Figures that depend on the fake RAMs'
+named. Release 1.3 (ECO 1) makes atomic operation 14 a fetch (interface,
+section 3.5) and is signed off as level ``ame_eco1`` by run 14, but its
+release run has not been made yet. For the chip it changes no pin, no pin
+place and no abstract shape: its LEF and scan chain description are equal to
+release 1.2's. Its Liberty views and hand-off SDCs are new: the three added
+gates change the timing model, and the SDCs' reference arrivals of ``clk``
+move by 0.1 ps in functional mode and up to 1.5 ps in shift mode. Release
+1.3's views are in release/, release 1.2's in release/1.2/. Figures that depend on the fake RAMs'
 typical-only timing views are estimates.
 
 2. Views
 ========
 
 The views are built by ``make handoff`` into build/handoff/. Those that fit a
-repository are committed in release/, whose manifest (release/MANIFEST.rst,
+repository are committed in release/ (release/1.2/ for release 1.2), whose manifest (manifest.txt,
 written by ``make release``) gives each view's size, SHA-256 and the target
 that builds it. The GDS, the netlist and the parasitics stay build products,
 and the manifest holds their hashes. Sign-off proves every committed view

@@ -2,7 +2,72 @@
 Redwing-AME dispatch engine: release notes
 ==========================================================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 of ``ame`` is ECO 1: atomic operation 14, reserved until release
+1.2, becomes a fetch, a read of one word that keeps its place among the
+handlers to that word and writes nothing back (interface, section 3.5;
+specification, section 11). The change was made as an ECO on release 1.2's
+routed database: three gates in freed fill sites, ten nets changed, no
+placed logic cell moved, every clock net's wiring and the abstract
+unchanged. It is signed off as level ``ame_eco1`` by run 14 (SIGNOFF PASS,
+30 checks passed, with the record), on the build of run 13, which rebuilt
+release 1.2 to run 11's final DEF, passed level ``ame`` (29 checks) and every
+own check on both layouts (runs/run13_eco1.rst). The release run, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the commit that
+holds run 14's record, has not been made yet, so release 1.3 is not yet
+released.
+
+2. Figures of release 1.3
+=========================
+
+The figures of level ``ame_eco1`` (run 14) are listed below against release
+1.2 (run 11). Power and every path through the fake RAMs are estimates.
+
+===============================  ======================  ===========  ===========
+Figure                           Limit or goal           Release 1.2  Release 1.3
+===============================  ======================  ===========  ===========
+Setup slack, SS, func            met at 1.176 ns         +24.2 ps     +25.3 ps
+Hold slack, FF                   met                     +4.2 ps      +4.2 ps
+Power, sign-off figure, TT       at most 48.0 mW         47.1 mW      47.1 mW
+Static IR drop, VDD / VSS        3%, SRAMs at 3 mW       1.33/0.94%   1.33/0.94%
+Cells added by the ECO           at most 100             -            3 (8 with refill)
+Cells moved, resized, removed    none (frozen)           -            0, 0, 0
+Nets rerouted                    recorded                -            11
+Fetches, latency 62, 32 entries  one every 2 cycles      -            2.000
+Atomics, latency 62, 32 entries  one every 2 cycles      2.000        2.000
+Mutants, own bench               bars of the command     100%         100%
+===============================  ======================  ===========  ===========
+
+3. Changes in release 1.3
+=========================
+
+* Operation 14 is a fetch: window check, scoreboard entry and tag, the word
+  held until its response, a reply with status 0, the old value and the
+  address, and no write. ``ERR_HANDLER`` counts kind 0 and operation 15 only.
+* The RTL, model and testbench changes are patches in eco/ on release 1.2's
+  frozen files; the ECO script eco/eco1.tcl makes the netlist change on the
+  routed database after checking it against release 1.2's hashes.
+* The views in release/ are release 1.3's. The abstract LEF and the scan
+  chain description equal release 1.2's; the Liberty views and the hand-off
+  SDCs are new (the reference arrivals moved by up to 1.5 ps in shift mode).
+  Release 1.2's views are kept in release/1.2/.
+* The testbench gains ``test=fetch`` and two port checks in every run (no
+  write for a fetch, no access to a fetch's word before its response).
+
+4. Closed and open in release 1.3
+=================================
+
+Review rows E1 to E5 are closed by the tests and runs that they name, and E6
+by the fetch rate of 2.000. Open: the release run; the early run of level
+``ame_eco1`` on the synthesized netlist fails the scan ports' two
+exceptions, a fault of the sign-off command listed in signoff/pending; the
+equivalence tool's own run on the ECO's final netlist ended undecided at its
+budget, so sign-off's equiv and rtl checks stand alone for it. The limits of
+release 1.2 (section 8) still hold.
+
+5. Release 1.2
 ==============
 
 Release 1.2 of ``ame`` is signed off with each SRAM taken at 3 mW or more in
@@ -20,7 +85,7 @@ and gave SIGNOFF PASS under the release bars with 30 checks passed, its
 figures within run 11's record and the nine committed views equal to the
 rebuilt ones, and every own check passed (runs/signoff/run12_summary.txt).
 
-2. Figures of release 1.2
+6. Figures of release 1.2
 =========================
 
 The figures of release 1.2 (run 11) are listed below against release 1.1.
@@ -49,7 +114,7 @@ Dispatch latency                 at most 6 cycles        4 cycles     4 cycles
 Release 1.1's goal of 25.0 mW held 0.6 mW a macro; the same budget is
 48.0 mW on the new figure (25.0 - 6.0 + 29.0).
 
-3. Changes in release 1.2
+7. Changes in release 1.2
 =========================
 
 * The power goal is 48.0 mW on sign-off's figure, and the project's own SRAM
@@ -72,7 +137,7 @@ description and the constraints' budgets are unchanged. The Liberty views and
 the reference arrivals in the hand-off SDCs' headers changed with a few
 clock nets (integration notes, section 8).
 
-4. Closed and open in release 1.2
+8. Closed and open in release 1.2
 =================================
 
 Every check of the sign-off command and every own check passes, and nothing
@@ -84,7 +149,7 @@ layout; paths, power and drop through the fake RAMs are estimates; LVS traces
 metal to the cells' pins; the coupled timing check uses a fixed Miller factor
 and no noise analysis.
 
-5. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 of ``ame`` takes back the cells and power that release 1.0 spent
@@ -96,8 +161,8 @@ build folder. Run 10 did so and gave SIGNOFF PASS under the release bars with
 committed views equal to the rebuilt ones, and every own check passed
 (runs/signoff/run10_summary.txt, runs/run08_release.rst).
 
-6. Figures of release 1.1
-=========================
+10. Figures of release 1.1
+==========================
 
 The figures of release 1.1 (run 10) are listed below against release 1.0.
 Power and every path through the fake RAMs are estimates.
@@ -120,8 +185,8 @@ Atomics, latency 62, 32 entries  one every 2 cycles    2.000        2.000
 Dispatch latency                 at most 6 cycles      4 cycles     4 cycles
 ===============================  ====================  ===========  ===========
 
-7. Changes in release 1.1
-=========================
+11. Changes in release 1.1
+==========================
 
 * Every SRAM macro's clock is gated by its chip enable. The macros are idle
   in 62 to 100% of the workload's cycles, and their clock pins were charged
@@ -139,8 +204,8 @@ The interface, the pins, the outline, the abstract and the constraints'
 budgets are unchanged. The reference arrivals in the hand-off SDCs' headers
 changed with the tree (integration notes, section 8).
 
-8. Closed and open in release 1.1
-=================================
+12. Closed and open in release 1.1
+==================================
 
 Every check of the sign-off command and every own check passes, and nothing
 is pending in sign-off. One item stays open: sign-off's static-drop check takes
@@ -148,11 +213,11 @@ each gated SRAM at its Liberty power plus the locked 0.6 mW, below the 3 mW
 that the requirements set, and the locked limit can't be changed here. The
 project's ``make ir-sram`` took each SRAM at 3 mW in its place, until
 release 1.2 closed the item. The known
-limits of release 1.0 (section 12) still hold; the hold slack at FF is now
+limits of release 1.0 (section 16) still hold; the hold slack at FF is now
 +4.3 ps, the clock uncertainty and derates of the grade unchanged.
 
-9. Release 1.0
-==============
+13. Release 1.0
+===============
 
 Release 1.0 of ``ame`` is the flat ASAP7 block of 218.7 x 145.8 um at
 850 MHz under the long-life grade, built from commit 41fd875. It is
@@ -162,10 +227,10 @@ and it is rebuilt by checking the commit out and running
 did so and gave SIGNOFF PASS under the release bars with 30 checks passed,
 its figures equal to the record and the nine committed views equal to the
 rebuilt ones, and every own check passed (runs/signoff/run06_summary.txt).
-Its views are in release/ and build/handoff/ and
+Its views were in release/ and build/handoff/ and
 are described in the integration notes.
 
-10. Figures of release 1.0
+14. Figures of release 1.0
 ==========================
 
 The figures of the release are listed below. They come from run 5, whose
@@ -192,7 +257,7 @@ Line and branch coverage         bars of the command   100% / 100%
 Mutants, own bench               bars of the command   96.7% / 100%
 ===============================  ====================  ======================
 
-11. Changes of release 1.0 since run 4
+15. Changes of release 1.0 since run 4
 ======================================
 
 * A register-port reset no longer lets the next access take the
@@ -205,7 +270,7 @@ Mutants, own bench               bars of the command   96.7% / 100%
 * The committed views are proved equal to a fresh build by sign-off.
 * Clock-gate checkers and hazard covers are bound into the testbench.
 
-12. Closed and open at release 1.0
+16. Closed and open at release 1.0
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing
