@@ -8,11 +8,12 @@ Redwing-AME dispatch engine: integration notes
 ``ame`` is a flat hard block of 218.7 x 145.8 um (3:2, long side horizontal) on
 ASAP7, with ten fake RAM macros inside it, timed at 850 MHz (``clk``, 1.176 ns)
 under the long-life grade of the specification (section 8). It is released as
-version 1.2 from commit c04579f (run 12, the release run, with the record of
-run 11). Every figure below comes from those runs unless another source is
-named. Release 1.3 (ECO 1) makes atomic operation 14 a fetch (interface,
-section 3.5) and is signed off as level ``ame_eco1`` by run 14, but its
-release run has not been made yet. For the chip it changes no pin, no pin
+version 1.3 from commit ed83316 (run 15, the release run, with the record
+of run 14). Release 1.3 (ECO 1) makes atomic operation 14 a fetch
+(interface, section 3.5). Release 1.2 is commit c04579f (run 12, with the
+record of run 11). Figures below come from release 1.2's runs unless a
+release 1.3 run is named; the release notes, section 2, set release 1.3's
+figures beside them. For the chip release 1.3 changes no pin, no pin
 place and no abstract shape: its LEF and scan chain description are equal to
 release 1.2's. Its Liberty views and hand-off SDCs are new: the three added
 gates change the timing model, and the SDCs' reference arrivals of ``clk``

@@ -11,19 +11,21 @@ handlers to that word and writes nothing back (interface, section 3.5;
 specification, section 11). The change was made as an ECO on release 1.2's
 routed database: three gates in freed fill sites, ten nets changed, no
 placed logic cell moved, every clock net's wiring and the abstract
-unchanged. It is signed off as level ``ame_eco1`` by run 14 (SIGNOFF PASS,
-30 checks passed, with the record), on the build of run 13, which rebuilt
-release 1.2 to run 11's final DEF, passed level ``ame`` (29 checks) and every
-own check on both layouts (runs/run13_eco1.rst). The release run, ``make
-signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the commit that
-holds run 14's record, has not been made yet, so release 1.3 is not yet
-released.
+unchanged. Release 1.3 is commit ed83316. Its release run, run 15, ``make
+signoff SIGNOFF_FLAGS=--release`` from an empty build folder in a clean clone
+of that commit, which holds run 14's record, rebuilt release 1.2 to run 11's
+final DEF, made ECO 1 on it and gave SIGNOFF PASS under the release bars at
+both levels: ``ame`` with 30 checks passed (record 19 of 19), ``ame_eco1``
+with 31 (record 20 of 20 against run 14, the nine views in release/ equal to
+the rebuilt ones), and every own check passed on both layouts
+(runs/run13_eco1.rst, runs/signoff/run15_summary.txt). Run 14 wrote the
+record, on the build of run 13 (runs/run13_eco1.rst).
 
 2. Figures of release 1.3
 =========================
 
-The figures of level ``ame_eco1`` (run 14) are listed below against release
-1.2 (run 11). Power and every path through the fake RAMs are estimates.
+The figures of level ``ame_eco1`` (run 14, repeated by run 15) are listed
+below against release 1.2 (run 11). Power and every path through the fake RAMs are estimates.
 
 ===============================  ======================  ===========  ===========
 Figure                           Limit or goal           Release 1.2  Release 1.3
@@ -60,7 +62,8 @@ Mutants, own bench               bars of the command     100%         100%
 =================================
 
 Review rows E1 to E5 are closed by the tests and runs that they name, and E6
-by the fetch rate of 2.000. Open: the release run; the early run of level
+by the fetch rate of 2.000. Closed: the release run (run 15). Open: the
+early run of level
 ``ame_eco1`` on the synthesized netlist fails the scan ports' two
 exceptions, a fault of the sign-off command listed in signoff/pending; the
 equivalence tool's own run on the ECO's final netlist ended undecided at its

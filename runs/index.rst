@@ -168,6 +168,16 @@ did not record them. Overflow counts edges short of tracks.
      - see summary
      - 10,161
      - :doc:`run13_eco1`
+   * - 15
+     - release 1.3 (commit ed83316), both levels
+     - release, both levels signed off
+     - +24.2 (ame), +25.3 (ame_eco1)
+     - 0
+     - +4.2
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,160 / 10,161
+     - :doc:`run13_eco1`
 
 The M7 jog on a clock trunk in the first build of release 1.1 (commit 57d0882)
 and the route stage rerun on a copy of its clock tree are recorded in

@@ -1,5 +1,5 @@
 =============================================================
-Runs 13 and 14: ECO 1, the atomic fetch
+Runs 13 to 15: ECO 1, the atomic fetch
 =============================================================
 
 1. What was run
@@ -31,6 +31,28 @@ patched sources and their synthesis. Run 14 is the whole sign-off of level
 ``ame_eco1`` with ``--record``, run on run 13's build folder after ``make
 eco1-synth`` in the same clone at commit d52e131; the layout and its views
 were not rebuilt for it (runs/signoff/run14_summary.txt).
+
+Run 15 is the release run of release 1.3: ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build folder in a clean clone of
+commit ed83316, which holds run 14's record, at 8 threads, the own checks at
+4. It rebuilt release 1.2's layout to run 11's final DEF again (SHA-256
+beginning ``4878088531c9461b``), made ECO 1 on it to the same final DEF as
+runs 13 and 14 (SHA-256 beginning ``507a8171efb28f8a``), and took 62 minutes
+from the first synthesis to the last check. Both levels gave SIGNOFF PASS
+under the release bars: level ``ame`` with 30 checks passed (record 19 of 19
+against run 11, rebuilt 9 of 9 against release 1.2's views in release/1.2/),
+level ``ame_eco1`` with 31 passed (frozen 10 of 10, record 20 of 20 against
+run 14, rebuilt 9 of 9 against release 1.3's views in release/). Every own
+check passed on both layouts, the same list as in run 13. Its figures equal
+run 14's: setup +25.3 ps at SS, hold +4.2 ps at FF, power 47.1 mW, drop
+1.33% on VDD, cells added 3, removed 0, resized 0, moved 0, nets rerouted 11,
+mutants and coverage 100% by the design's own bench,
+``bench_fetch_cycles_per_op`` 2.000. The release run accepted signoff/pending
+with its one early-run row. The sign-off lines of both levels and the own
+checks' results are in runs/signoff/run15_summary.txt::
+
+    SIGNOFF PASS ame: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ame_eco1: 31 passed; not applicable: antenna, levels, faults
 
 2. The change and how it was made
 =================================
@@ -158,20 +180,27 @@ out; with the five refill cells the ECO added 8.
 ======================
 
 * Run 13's sign-off of level ``ame_eco1`` failed on missing patched files, as
-  above; run 14 judged that level on run 13's build, not from an empty build
-  folder. No release run of release 1.3 has been made yet.
+  above; run 14 judged that level on run 13's build. Run 15, the release run,
+  is the first to judge both levels from an empty build folder.
 * The early run of level ``ame_eco1`` on the patched RTL's synthesized
   netlist fails the two setup false paths of the scan ports, which match no
   path before the chains are stitched, though the early check's help says it
   does not judge exceptions then. The item stands in signoff/pending as a
   fault of the command; the whole run judges these exceptions on the ECO's
-  layout (passed in runs 13 and 14), and level ``ame``'s early run on its
-  placed layout at every landing.
+  layout (passed in runs 13 to 15), and level ``ame``'s early run on its
+  placed layout at every landing. The early run was made again with sign-off
+  1.6d before run 15, on the patched synthesized netlist: the same two
+  exceptions failed, and the help still says that they are not judged then.
 * The equivalence tool's own run on the ECO's final netlist against the
   patched RTL (``make eco1-equiv``) ended undecided at its 900 s budget, so it
   proves nothing and is not part of ``make signoff``; sign-off's ``equiv`` and
   ``rtl`` checks stand for it. On the patched RTL's synthesized netlist the
-  same target proved equivalence in 67 s.
+  same target proved equivalence in 67 s. A trial by hand before run 15 on
+  its ECO netlist, with the same job, release 1.2's synthesis stages added to
+  the hints and a budget of 5,400 s at 3 threads, ended undecided after
+  about 17 minutes: 6,112 registers found no partner, so the tool found no
+  relation between the registers. Its cause was not looked into, and the
+  trial is not part of any target.
 * Repair for the ECO (threshold swaps, same-width sizes, buffers in freed
   sites) was not needed and is not written; the ECO stops if a touched path
   misses its margin.
