@@ -66,8 +66,9 @@ by the fetch rate of 2.000. Closed: the release run (run 15). Open: the
 early run of level
 ``ame_eco1`` on the synthesized netlist fails the scan ports' two
 exceptions, a fault of the sign-off command listed in signoff/pending; the
-equivalence tool's own run on the ECO's final netlist ended undecided at its
-budget, so sign-off's equiv and rtl checks stand alone for it. The limits of
+equivalence tool's own run on the ECO's final netlist ends undecided, as it
+does on release 1.2's final netlist (runs/run13_eco1.rst, section 5), so
+sign-off's equiv and rtl checks stand alone for it. The limits of
 release 1.2 (section 8) still hold.
 
 5. Release 1.2

@@ -195,12 +195,19 @@ out; with the five refill cells the ECO added 8.
   patched RTL (``make eco1-equiv``) ended undecided at its 900 s budget, so it
   proves nothing and is not part of ``make signoff``; sign-off's ``equiv`` and
   ``rtl`` checks stand for it. On the patched RTL's synthesized netlist the
-  same target proved equivalence in 67 s. A trial by hand before run 15 on
-  its ECO netlist, with the same job, release 1.2's synthesis stages added to
-  the hints and a budget of 5,400 s at 3 threads, ended undecided after
-  about 17 minutes: 6,112 registers found no partner, so the tool found no
-  relation between the registers. Its cause was not looked into, and the
-  trial is not part of any target.
+  same target proved equivalence in 67 s. Trials by hand beside run 15, on
+  its ECO netlist with the same job, release 1.2's synthesis stages added to
+  the hints and a budget of 5,400 s at 3 threads, ended undecided too: in
+  the job's register-by-register mode after about 17 minutes, and in the
+  tool's settled mode (registers may be merged, copied or moved) after about
+  20; each time 6,112 registers found no partner. The same job on release
+  1.2's final netlist against release 1.2's RTL, from run 15's build, ended
+  the same way (6,132 registers without partner), so the ECO is not the
+  cause; the equivalence target of level ``ame`` proves only the placed
+  netlist. Both final netlists hold the same 16,141 register names as the
+  placed netlist, and 711 clock gates against its 145 (566 copies made by
+  the clock tree stage); that the copies are the cause is a guess that was
+  not tested. None of these trials is part of a target.
 * Repair for the ECO (threshold swaps, same-width sizes, buffers in freed
   sites) was not needed and is not written; the ECO stops if a touched path
   misses its margin.
