@@ -241,9 +241,16 @@ limits of that sign-off that the chip team must carry are listed below.
   read from the window files that each draw leaves. On release 1.0's layout
   seven draws covered 194 of the 330 windows (record of runs 5 and 6,
   section 4); release 1.1's layouts were judged by the draws of runs 8 to 10, and release
-  1.2's by those of runs 11 and 12
-  only. Markers in the rule classes that stock blocks also break are not
+  1.2's by those of runs 11 and 12, and release 1.3's by those of runs 13
+  to 15 only. Markers in the rule classes that stock blocks also break are not
   judged.
+* Hold inside the block is met with +4.2 ps at FF on the block alone
+  (sign-off, runs 11 and 15). Flat timing of a chip can read hold inside a
+  hard block a few picoseconds worse than the block's own timing, from the
+  clock that the chip brings to the port and the chip's wires over the
+  block; the block keeps no margin for that beyond those 4.2 ps, and no
+  chip-level timing of it was made here. Time the block flat at FF, with
+  ``ame.v`` and ``ame_ff.spef``, in the chip's hold sign-off.
 * The coupled timing check uses a fixed Miller factor (2 at SS, 0 at FF) on
   every coupled net alike, and no noise analysis was made.
 * Power and drop take the RAMs' power from Liberty and the specification's

@@ -68,7 +68,9 @@ early run of level
 exceptions, a fault of the sign-off command listed in signoff/pending; the
 equivalence tool's own run on the ECO's final netlist ends undecided, as it
 does on release 1.2's final netlist (runs/run13_eco1.rst, section 5), so
-sign-off's equiv and rtl checks stand alone for it. The limits of
+sign-off's equiv and rtl checks stand alone for it; the hold margin inside
+the block, +4.2 ps at FF, leaves little for a chip's flat timing, which can
+read it a few picoseconds worse (integration notes, section 9). The limits of
 release 1.2 (section 8) still hold.
 
 5. Release 1.2
