@@ -158,6 +158,16 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows (each level)
      - 10,160 / 10,161
      - :doc:`run13_eco1`
+   * - 16
+     - release 1.3's final layout (commit ed83316), timed at 1 GHz
+     - timing only, OpenROAD's timer on the bus extraction
+     - -130.7
+     - -22,053.9
+     - +5.2
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`run16_1ghz_classes`
    * - 14
      - ECO 1 (commit d52e131), run 13's build
      - sign-off of ame_eco1, with record
