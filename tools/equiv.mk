@@ -1,6 +1,6 @@
 #===========================================================================
 # equiv.mk
-# Equivalence of the placed netlist with the RTL by eqcheck
+# Equivalence of netlists with the RTL by eqcheck
 #===========================================================================
 
 EQUIV_DIR       ?= build/equiv
@@ -75,36 +75,65 @@ equiv-fails: $(EQUIV_DIR)/in/placed.v
 	@echo "equiv-fails: the changed gate is found, as it must be"
 
 #---------------------------------------------------------------------------
-# ECO 1
+# Release 1.3's RTL
 #---------------------------------------------------------------------------
 
-# A netlist of level ame_eco1 against the patched RTL, with the stages of
-# the patched synthesis as hints. The final netlist exists only after the
-# layout ECO, so another one can be given as ECO1_NETLIST.
-ECO1_NETLIST    ?= $(ECO1)/views/ame.v
-ECO1_EQUIV_DIR  ?= $(ECO1)/equiv
+# Release 1.3's RTL stands only in the history, at the commit that folded
+# ECO 1 into rtl/. Its synthesized netlist is proved against the current
+# RTL, to show that each restructuring for timing keeps its function.
+RELEASE13_REVISION := 40bc2b2
+RELEASE13_DIR      := build/release13_rtl
+EQUIV_RTL_DIR      := build/equiv_rtl
 
-.PHONY: eco1-equiv eco1-equiv-fails
+# Packages first, as in RTL
+RELEASE13_SOURCES   = $(filter %.sv,$(shell git ls-tree --name-only $(RELEASE13_REVISION) rtl/))
+RELEASE13_RTL       = $(addprefix $(RELEASE13_DIR)/,$(sort $(filter %_pkg.sv,$(RELEASE13_SOURCES))) \
+                      $(sort $(filter-out %_pkg.sv,$(RELEASE13_SOURCES))))
 
-eco1-equiv: EQUIV_DIR = $(ECO1_EQUIV_DIR)
-eco1-equiv: eco1-synth
-	@test -f $(ECO1_NETLIST) || { echo "eco1-equiv: no netlist $(ECO1_NETLIST)"; exit 1; }
+.PHONY: equiv-release13 equiv-release13-fails
+
+$(RELEASE13_DIR)/revision: FORCE
+	@mkdir -p $(RELEASE13_DIR)
+	@git rev-parse --verify "$(RELEASE13_REVISION)^{commit}" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE13_DIR)/1_synth.v: $(RELEASE13_DIR)/revision tools/synth.tcl $(CONSTRAINTS) $(SETTINGS)
+	rm -rf $(RELEASE13_DIR)/rtl $(RELEASE13_DIR)/1_synth*
+	git archive $(RELEASE13_REVISION) rtl | tar -x -C $(RELEASE13_DIR)
+	$(SYNTH) $(RELEASE13_DIR) $(THREADS) $(RELEASE13_RTL) 2>&1 | tee $(RELEASE13_DIR)/1_synth.log
+
+# $(call equiv_rtl_inputs,RTL_FILES) fills $(EQUIV_DIR)/in with the
+# reference of RTL_FILES, release 1.3's netlist and its synthesis stages.
+# The netlist has no scan chains and ties scan_out low as the RTL does, so
+# both keep the port.
+define equiv_rtl_inputs
+gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(1) > $(EQUIV_DIR)/ref.log 2>&1
+@if grep -E '^(undriven|z|latch|full_case|parallel_case|stop) ' $(EQUIV_DIR)/in/ref.findings; then \
+    echo "equiv: the reference holds findings beyond the reads past an end that the job allows"; exit 1; fi
+cp -r $(RELEASE13_DIR)/1_synth_stages $(EQUIV_DIR)/in/stages
+cp $(RELEASE13_DIR)/1_synth.v $(EQUIV_DIR)/in/release13.v
+endef
+
+# Only exit 0 passes, as for the placed netlist
+equiv-release13: EQUIV_DIR = $(EQUIV_RTL_DIR)/release13
+equiv-release13: $(RELEASE13_DIR)/1_synth.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(ECO1_RTL) > $(EQUIV_DIR)/ref.log 2>&1
-	@if grep -E '^(undriven|z|latch|full_case|parallel_case|stop) ' $(EQUIV_DIR)/in/ref.findings; then \
-	    echo "eco1-equiv: the reference holds findings beyond the reads past an end that the job allows"; exit 1; fi
-	cp -r $(ECO1)/1_synth_stages $(EQUIV_DIR)/in/stages
-	python3 tools/equiv_netlist.py $(ECO1_NETLIST) $(EQUIV_DIR)/in/netlist.v scan_out
-	@$(call equiv_job,netlist.v,netlist)
-	@$(call equiv_run,netlist)
-	@test "$$(cat $(EQUIV_DIR)/netlist.status)" = 0 || \
-	    { echo "eco1-equiv: $(ECO1_NETLIST) not proved, see $(EQUIV_DIR)/netlist.log"; exit 1; }
+	$(call equiv_rtl_inputs,$(RTL))
+	@$(call equiv_job,release13.v,release13)
+	@$(call equiv_run,release13)
+	@test "$$(cat $(EQUIV_DIR)/release13.status)" = 0 || \
+	    { echo "equiv-release13: not proved, see $(EQUIV_DIR)/release13.log"; exit 1; }
 
-# Release 1.2's synthesized netlist still treats operation 14 as a handler
-# error, so against the patched RTL it must end in a difference
-eco1-equiv-fails: $(BUILD)/1_synth.v
-	-@$(MAKE) --no-print-directory eco1-equiv ECO1_NETLIST=$(BUILD)/1_synth.v ECO1_EQUIV_DIR=$(ECO1)/equiv_release
-	@test "$$(cat $(ECO1)/equiv_release/netlist.status)" = 1 || \
-	    { echo "eco1-equiv-fails: release 1.2's netlist was not found to differ, see $(ECO1)/equiv_release/netlist.log"; exit 1; }
-	@echo "eco1-equiv-fails: release 1.2's netlist differs from the patched RTL, as it must"
+# The same job against a copy of the RTL whose scoreboard accepts a
+# response for entry 3 with no pending bit must end in a difference
+equiv-release13-fails: EQUIV_DIR = $(EQUIV_RTL_DIR)/bad
+equiv-release13-fails: $(RELEASE13_DIR)/1_synth.v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	python3 tests/cases/accept_ignores_pending.py entry3 rtl $(EQUIV_DIR)/rtl
+	$(call equiv_rtl_inputs,$(patsubst rtl/%,$(EQUIV_DIR)/rtl/%,$(RTL)))
+	@$(call equiv_job,release13.v,bad)
+	@$(call equiv_run,bad)
+	@test "$$(cat $(EQUIV_DIR)/bad.status)" = 1 || \
+	    { echo "equiv-release13-fails: the changed accept was not found, see $(EQUIV_DIR)/bad.log"; exit 1; }
+	@echo "equiv-release13-fails: release 1.3's netlist differs from the changed RTL, as it must"
