@@ -67,7 +67,7 @@
   "plusargs": [
    "+test=workload",
    "+test=random +seed=1",
-   "+test=random +seed=2",
+   "+test=fetch",
    "+test=hazard",
    "+test=reply",
    "+test=slots",

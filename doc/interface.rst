@@ -270,19 +270,19 @@ Op    Name          ``new``
 11    bset          ``old | (1 << a[5:0])``
 12    bclr          ``old & ~(1 << a[5:0])``
 13    binv          ``old ^ (1 << a[5:0])``
-14    fetch         no write (new in release 1.3)
+14    fetch         no write
 ====  ============  =====================================================
 
 Every atomic but a failed compare-and-swap and a fetch writes its word back,
 even when ``new`` equals ``old``.
 
-A fetch (new in release 1.3) reads one word in its place among the handlers to
-that word and writes nothing. In every other respect it is an atomic: it needs
-the window check (a fetch outside its window is a window error), takes a
-scoreboard entry and a tag, and stages its argument beats, whose words it
-ignores. Its reply, when header bit 8 asks for one, carries status 0, the
-word's value before the operation and the word's address. It counts in no
-error counter. Fetches run at the rate of the other atomics.
+A fetch reads one word in its place among the handlers to that word and writes
+nothing. In every other respect it is an atomic: it needs the window check (a
+fetch outside its window is a window error), takes a scoreboard entry and a
+tag, and stages its argument beats, whose words it ignores. Its reply, when
+header bit 8 asks for one, carries status 0, the word's value before the
+operation and the word's address. It counts in no error counter. Fetches run
+at the rate of the other atomics.
 
 4. Operation
 ============

@@ -139,13 +139,15 @@ be settled in the model and must hold in the RTL.
   can release while the buffer is full because it writes nothing. The failed
   compare is evaluated in the release cycle from the returned data and the
   entry's operands.
-  A fetch (operation 14, new in release 1.3) takes the failed compare's path
-  in the model: it holds its word until its response, is released without a
-  write, and loads nothing into the buffer. Its only difference, status 0 in
-  the reply, is outside the model, so the model stands for the fetch as it
-  is and was not changed or run again for it. The RTL releases a fetch, like
-  a failed compare, only when the buffer can take a write-back in the next
-  cycle, which is one of the orders that the model allows.
+  A fetch (operation 14) takes the failed compare's path in both models,
+  which have no fetch kind of their own. It holds its word until its
+  response, commits when the cache takes its read, and is released without
+  a write, so in the pipeline model it loads nothing into the buffer. Its
+  only difference, status 0 in the reply, is outside the models, so they
+  stand for the fetch as they are and were not changed for it. The RTL
+  releases a fetch, like a failed compare, only when the buffer can take a
+  write-back in the next cycle, which is one of the orders that the
+  pipeline model allows.
 * The address write of rule 2 must go only to a free entry, including in held
   cycles. Scheme 4 shows that an address written into a busy entry corrupts an
   RMW in flight without any double allocation.

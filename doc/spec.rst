@@ -15,16 +15,17 @@ are given in *Redwing-AME dispatch engine: interface*.
 
 Inline handlers are puts, which write the staged argument words one 64-bit word
 per request, and atomics, which read one word, modify it in the atomic unit and
-write it back. Host handlers leave as one 128-bit notification each, and the
-host reads their arguments through its own read port. Puts and atomics that ask
-for a reply return a 256-bit reply header on the reply stream.
+write it back. The fetch (operation 14) is an atomic that only reads its word.
+Host handlers leave as one 128-bit notification each, and the host reads their
+arguments through its own read port. Puts and atomics that ask for a reply
+return a 256-bit reply header on the reply stream.
 
 Dispatch is in order. The scoreboard holds the word address of every
 read-modify-write (RMW) in flight. A handler that touches such a word waits at
 the scoreboard, with everything behind it, until that RMW retires. An RMW
 retires when its write-back is queued at the request port ahead of any later
-request, or when a failed compare-and-swap or a fetch (new in release 1.3,
-section 11) needs no write.
+request, or when a failed compare-and-swap or a fetch (section 11) needs no
+write.
 
 The scoreboard depth ``SB_DEPTH`` is the one sizing parameter. It is 32, the
 planned value, and 24 to 32 is the accepted range.
@@ -175,8 +176,8 @@ At one atomic every two cycles the request port carries one read and one
 write-back every two cycles, and the receive stream is fully used by two-beat
 messages, so no stage may add a bubble.
 
-The rates and the latency are measured by the testbench's workload run and are
-listed below.
+The rates and the latency are measured by the testbench's workload run, except
+the fetch rate, which ``test=fetch`` measures. They are listed below.
 
 ==============================================  ===========  =====================================
 Figure                                          Target       Bench figure
@@ -185,6 +186,7 @@ Two-beat host handlers                          2 cycles     ``host_cycles_per_m
 Atomics, cache latency 62, 32 entries           2 cycles     ``atomic_cycles_per_op``
 Atomics, cache latency 64, 32 entries           reported     ``atomic_cycles_per_op_latency64``
 Atomics, cache latency 62, 24 entries           2.7 cycles   ``atomic_cycles_per_op`` at that depth
+Fetches, cache latency 62, 32 entries           2 cycles     ``fetch_cycles_per_op``
 Dispatch latency, no contention                 6 cycles     ``dispatch_cycles``
 ==============================================  ===========  =====================================
 
@@ -553,7 +555,8 @@ covers. ``make bench`` runs every run in Verilator with the binds, and
 Run                        Sign-off     Content
 =========================  ===========  ==================================================
 ``test=workload``          own          rates and dispatch latency (section 4.6)
-``test=random``, seed 1,2  own          every handler kind and operation under back-pressure
+``test=random``, seed 1    own          every handler kind and operation under back-pressure
+``test=random``, seed 2    extra        the same with another seed
 ``test=hazard``            own, extra   same-word hazards around a stalled request port
 ``test=reply``             own, extra   reply back-pressure, credits and reply age
 ``test=slots``             own, extra   receive gaps, slot reuse, table writes in a hold
@@ -566,20 +569,16 @@ Run                        Sign-off     Content
 ``test=reset_commit``      extra        commits held across core resets (section 10.2)
 ``test=reg_first_cycle``   none         accesses after register-port resets (section 10.2)
 ``test=input_delay``       own          core inputs at their external delays (section 10.3)
-``test=fetch``             own, extra   the fetch of release 1.3 (section 11.3), level
-                                        ``ame_eco1`` only
+``test=fetch``             own          the fetch (section 11.3)
 =========================  ===========  ==================================================
 
-Level ``ame_eco1`` (release 1.3) runs the same testbench, patched by
-eco/tb.patch, on the patched RTL. The sign-off bench holds at most twelve
-runs, so its own bench has ``test=fetch`` in place of ``test=random`` with
-seed 2, which moves to its extra bench. The patch changes one expectation of
-release 1.2: random messages with operation 14 may now be window errors too,
-since 14 is no longer a handler error, which changes the stimulus of every
-random-traffic run after its first fetch. Two port checks run in every run:
-no write request leaves for a fetch, and no read or write of a fetch's word
-is offered before that fetch's response. ``make eco1-bench`` runs every run
-of the patched bench with and without the binds.
+The own bench holds at most twelve runs. The design files of both sign-off
+levels therefore list ``test=fetch`` in the own bench in place of
+``test=random`` with seed 2, which runs in the extra bench. Random traffic
+includes operation 14, so every random run also sends fetches, some of them
+outside their window. Two port checks of the fetch run in every run: no write
+request leaves for a fetch, and no read or write of a fetch's word is offered
+before that fetch's response.
 
 10.2 First cycle after a reset
 ------------------------------
@@ -662,33 +661,30 @@ Target                             Bad copy                         Failing line
                                    (``late_first_access.py``)       after the register-port reset``
 ``make input-delay-negative``      response entry 0 on the falling  ``host argument data ..., expected ...``
                                    edge (``invert_entry_gate.py``)  in ``test=input_delay`` alone
-``make eco1-fetch-negative``       a fetch loads the write-back     ``write request to word ... with tag ...
+``make fetch-negative``            a fetch loads the write-back     ``write request to word ... with tag ...
                                    buffer (``fetch_faults.py``)     for the fetch of message ...``
-``make eco1-fetch-negative``       ``ERR_HANDLER`` counts fetches   ``ERR_HANDLER reads 32 after fetches
+``make fetch-negative``            ``ERR_HANDLER`` counts fetches   ``ERR_HANDLER reads 32 after fetches
                                    (``fetch_faults.py``)            alone, expected 0``
-``make eco1-fetch-negative``       a fetch passes entries that      ``read of word ... offered before the
+``make fetch-negative``            a fetch passes entries that      ``read of word ... offered before the
                                    hold its word                    response of the fetch of message ...``
                                    (``fetch_faults.py``)
-``make eco1-reset-x-negative``     the faults of                    as ``make reset-x-negative``, on the
-                                   ``reset-x-negative`` on the      patched RTL
-                                   patched RTL
-``make eco1-start-fails``          release 1.2's final DEF with a   ``start file .../8_final.def has sha256
-                                   comment line added               ..., release 1.2 has ...; nothing
-                                                                    changed``
 =================================  ===============================  ==========================================
 
-11. Atomic fetch (release 1.3)
-==============================
+``make fetch-negative`` runs ``test=fetch`` in the files of the own bench,
+without binds, on each bad copy of the RTL and on the RTL itself, which must
+pass. It builds the bench four times and runs in ``make signoff``.
+
+11. Atomic fetch
+================
 
 11.1 Operation
 --------------
 
-Release 1.3 makes atomic operation 14, reserved until release 1.2, a fetch:
-a read of one word that keeps its place among the handlers to that word and
-writes nothing back. Host libraries read counters with ``or`` and a zero
-operand, which costs the request port a write for each read and leaves the
-line written in the cache; a fetch costs only the read. Operation 15 stays a
-handler error.
+Atomic operation 14 is a fetch: a read of one word that keeps its place among
+the handlers to that word and writes nothing back. Host libraries read counters
+with it in place of ``or`` with a zero operand, which would cost the request
+port a write for each read and leave the line written in the cache.
+Operation 15 is a handler error. The fetch came in release 1.3.
 
 A fetch is an atomic in every respect but the write. It is dispatched as an
 RMW item, needs the window check (a fetch outside its window is a window
@@ -705,65 +701,23 @@ atomics, one every 2 cycles at a cache latency of 62 cycles with 32 entries.
 11.2 Implementation
 -------------------
 
-The change touches two places of the RTL. The handler check in dispatch
-takes operation 15 alone (it took 14 and 15), and completion loads no
-write-back for a fetch, as for a failed compare. No register, port, clock,
-memory or scan cell is added. The package names the code (``OP_FETCH``), and
-the atomic unit's comment on operation 14 changes with it.
-
-The change is made as an ECO on release 1.2's routed database (ECO 1, level
-``ame_eco1``), since the layout is signed off and the chip team holds its
-views. Release 1.2's RTL, testbench, reference model, constraints and flow
-scripts stay as they are, so that make rebuilds that database. The RTL,
-model and testbench changes are patches in eco/, which make applies to a copy
-under the ECO's build folder. The ECO script (eco/eco1.tcl) works as follows.
-
-* It checks the rebuilt start against release 1.2's final DEF and netlist
-  hashes, typed into its settings, and stops before any change on a
-  mismatch.
-* It finds its edit points by register name. The handler check is the one
-  cell in the fan-in of the handler-error register that reads the DS
-  register's operation bits 3 to 1. Each operation bit of the completion
-  payload is the first net that all 32 entries' payload registers of that
-  bit reach, and the bit is taken from the net of its buffer tree nearest
-  the write-back buffer's full flag. The write-back load is the pin of the
-  full flag's input cell that takes ``completion_valid`` through buffers
-  alone.
-* It adds an OR of the old decode and the complement of operation bit 0
-  (the check is then operation 15), an OR of the four payload bits in the
-  sense that differs from 14 (not a fetch), and an AND of
-  ``completion_valid`` with it at the load pin.
-* The final database holds fill or decap in every empty site, so the ECO
-  takes out whole fill cells only within 6 um of the logic that each new
-  cell joins, places the cell there, and fills what stays empty. No placed
-  logic cell moves.
-* Nets that lost a pin are routed anew; nets that only gained one keep their
-  wires and are joined to the new pin. Every clock net must keep release
-  1.2's wires exactly, and the trunks stay on M5 and M6.
-* Timing of every touched path is read on the final layout's extraction with
-  the chip's buses (``make eco1-timing``), against release 1.2's margins:
-  setup at 0 ps and hold at 5 ps. Repair would be limited to threshold swaps,
-  sizes of the same width and buffers in freed sites; it was not needed.
-
-The frozen flow's final stage then writes the ECO's database, GDS and views
-in the ECO's build folder, and the same hand-off targets as release 1.2's
-build its hand-off. Level ``ame_eco1`` is signed off with the same limits as
-level ``ame``; its ``[frozen]`` table starts from release 1.2's final
-database and keeps ports, pins, pin order, outline, clock tree and
-placement, with fill and decap cells as the only exception.
+The fetch is decoded in two places of the RTL. The handler check in dispatch
+takes operation 15 alone, and completion loads no write-back for a fetch, as
+for a failed compare. The package names the code (``OP_FETCH``). The fetch has
+no register, port, clock, memory or scan cell of its own, and the atomic
+unit's result for operation 14 is never written.
 
 11.3 Verification
 -----------------
 
-The fetch is tested by ``test=fetch`` of the patched bench, written from the
+The fetch is tested by ``test=fetch`` of the own bench, written from the
 interface document. It runs a fetch between puts and atomics to one word in
 mid-traffic, a fetch right after a failed and a successful compare-and-swap
 to its word with the request port stalled around the response, fetches with
 and without a reply and with window errors, operation 15 beside fetches with
 the error counters read back, 2,000 fetches at full rate at a cache latency
 of 62 with 32 entries (FIGURE ``fetch_cycles_per_op``, at most 2.0 as the
-goal ``bench_fetch_cycles_per_op`` of level ``ame_eco1``), and a core reset
-with fetches in flight and a fetch whose header handshake falls in the first
-cycle after the reset ends. Sign-off's ``equiv`` compares the ECO's netlist
-with the patched RTL resynthesized, and its ``rtl`` check with the patched
-RTL itself.
+goal ``bench_fetch_cycles_per_op``), and a core reset with fetches in flight
+and a fetch whose header handshake falls in the first cycle after the reset
+ends. Each fetch check is seen to fail on its bad copy of the RTL
+(section 10.4).

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 #===========================================================================
 # fetch_faults.py
-# Copy of the ECO 1 RTL with one fault in the fetch
+# Copy of the RTL with one fault in the fetch
 #===========================================================================
 
 # fetch_faults.py CASE RTL_DIR COPY_DIR copies the RTL with operation 14 as
