@@ -34,17 +34,13 @@ $(STAMPS)/$(1).hash: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# A build folder whose routed database comes from an ECO (ROUTED_START=1)
-# has no stages before the final one: 7_eco.odb is its input.
-ifndef ROUTED_START
 $(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(SETTINGS)))
-$(eval $(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(CONSTRAINTS) $(SETTINGS)))
+$(eval $(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl release/1.3/ame.lef $(CONSTRAINTS) $(SETTINGS)))
 $(eval $(call content_stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(CONSTRAINTS) $(SETTINGS)))
 $(eval $(call content_stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS) $(SETTINGS) $(wildcard tools/hooks/*.tcl)))
 $(eval $(call content_stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl $(CONSTRAINTS) $(BACK_END)))
 $(eval $(call content_stamp,route,$(BUILD)/5_cts.odb flow/route.tcl $(CONSTRAINTS) $(BACK_END)))
 $(eval $(call content_stamp,eco,$(BUILD)/6_route.odb flow/eco.tcl $(CONSTRAINTS) $(BACK_END)))
-endif
 $(eval $(call content_stamp,final,$(BUILD)/7_eco.odb flow/final.tcl $(CONSTRAINTS) $(BACK_END)))
 
 FORCE:
@@ -64,7 +60,6 @@ route:     $(BUILD)/6_route.odb
 eco:       $(BUILD)/7_eco.odb
 final:     $(BUILD)/8_final.odb
 
-ifndef ROUTED_START
 $(BUILD)/1_synth.v: $(STAMPS)/synth.hash
 	$(SYNTH) $(BUILD) $(THREADS) $(RTL) 2>&1 | tee $(BUILD)/1_synth.log
 
@@ -85,8 +80,6 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
-
-endif
 
 $(BUILD)/8_final.odb: $(STAMPS)/final.hash
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/8_final.log
@@ -186,9 +179,8 @@ include tools/equiv.mk
 
 # Steps run in turn and are timed, and the first failure ends the run. A
 # sign-off run with --only or --early passes only with SIGNOFF PARTIAL.
-# Level ame_eco1's coverage and mutants are left to its whole sign-off
-# run, and its fetch negatives (four bench builds) to make signoff, since
-# with them CI would take well over 25 minutes.
+# The fetch negatives (four bench builds) are left to make signoff, since
+# with them CI would run past its time limit.
 ci:
 	@begin=$$(date +%s); \
 	step() { \
@@ -198,16 +190,11 @@ ci:
 	    else echo "ci: $$name FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
 	}; \
 	partial() { \
-	    local out=$$1; shift; mkdir -p $$(dirname $$out); \
-	    signoff run signoff/ame.toml -j $(THREADS) --out $$out "$$@" 2>&1 | tee $$out.log && \
+	    local level=$$1 out=$$2; shift 2; mkdir -p $$(dirname $$out); \
+	    signoff run signoff/$$level.toml -j $(THREADS) --out $$out "$$@" 2>&1 | tee $$out.log && \
 	    tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL'; \
 	}; \
-	eco1_partial() { \
-	    local out=$$1; shift; mkdir -p $$(dirname $$out); \
-	    signoff run signoff/ame_eco1.toml -j $(THREADS) --out $$out "$$@" 2>&1 | tee $$out.log && \
-	    tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL'; \
-	}; \
-	step function           partial build/signoff_ci --only lock,design,bench,coverage,mutants; \
+	step function           partial ame build/signoff_ci --only lock,design,bench,coverage,mutants; \
 	step bench-covers       $(MAKE) --no-print-directory bench; \
 	step stale-read-fails   $(MAKE) --no-print-directory stale-read-fails; \
 	step first-cycle-fails  $(MAKE) --no-print-directory first-cycle-negative; \
@@ -218,13 +205,10 @@ ci:
 	step check-placed-fails $(MAKE) --no-print-directory check-placed-fails; \
 	step equiv              $(MAKE) --no-print-directory equiv; \
 	step equiv-fails        $(MAKE) --no-print-directory equiv-fails; \
-	step early              partial build/signoff_early --early $(BUILD)/4_place.def; \
+	step early              partial ame build/signoff_early --early $(BUILD)/4_place.def; \
+	step early-1ghz         partial ame_1ghz build/signoff_early_1ghz --early $(BUILD)/4_place.def; \
+	step lock-1ghz          partial ame_1ghz build/signoff_ci_1ghz --only lock; \
 	step floorplan-fails    $(MAKE) --no-print-directory check-floorplan-fails; \
-	step eco1-src           $(MAKE) --no-print-directory eco1-src; \
-	step eco1-synth         $(MAKE) --no-print-directory eco1-synth; \
-	step eco1-reset-x       $(MAKE) --no-print-directory eco1-reset-x eco1-reset-x-negative; \
-	step eco1-function      eco1_partial build/signoff_ci_eco1 --only lock,design,bench; \
-	step eco1-early         eco1_partial build/signoff_early_eco1 --early $(ECO1)/1_synth.v; \
 	echo "ci: every step passed in $$(( $$(date +%s) - begin )) s"
 
 #---------------------------------------------------------------------------
@@ -236,8 +220,9 @@ ci:
 HANDOFF         := build/handoff
 PACKAGE         := $(BUILD)/package
 SCAN_CHAINS     := $(PACKAGE)/ame_scan_chains.txt
-HANDOFF_SDCS    := $(PACKAGE)/ame_func.sdc $(PACKAGE)/ame_shift.sdc \
-                   $(PACKAGE)/ame_func_ff.sdc $(PACKAGE)/ame_shift_ff.sdc
+GRADES          := 850mhz 1ghz
+HANDOFF_NAMES   := $(foreach mode,func shift,$(foreach grade,$(GRADES),ame_$(mode)_$(grade) ame_$(mode)_$(grade)_ff))
+HANDOFF_SDCS    := $(addprefix $(PACKAGE)/,$(addsuffix .sdc,$(HANDOFF_NAMES)))
 FINAL_SPEFS     := $(BUILD)/coupled/final/SS.spef $(BUILD)/coupled/final/FF.spef
 SDC_SESSION     := $(OPENROAD) -threads $(THREADS) flow/handoff_sdc.tcl
 SDC_INPUTS      := $(BUILD)/8_final.odb $(BUILD)/8_final.def $(FINAL_SPEFS) constraints/grade.tcl \
@@ -248,26 +233,31 @@ SDC_INPUTS      := $(BUILD)/8_final.odb $(BUILD)/8_final.def $(FINAL_SPEFS) cons
 # OpenROAD session of one corner: the layout tool's session resolves the
 # sign-off helper by another branch, which picks other registers in shift
 # mode. The FF session only measures, for the header of the SS one.
-$(PACKAGE)/ame_%_ff.arrivals: constraints/ame_%.sdc $(SDC_INPUTS)
+# One set a mode and grade: $(1) mode, $(2) grade
+define handoff_sdc_rules
+$(PACKAGE)/ame_$(1)_$(2)_ff.arrivals: constraints/ame_$(1).sdc $(SDC_INPUTS)
 	@mkdir -p $(PACKAGE)
-	HANDOFF_MODE=$* HANDOFF_CORNER=ff HANDOFF_ARRIVALS=$@ \
-	    $(SDC_SESSION) 2>&1 | tee $(PACKAGE)/ame_$*_ff.log
+	AME_GRADE=$(2) HANDOFF_MODE=$(1) HANDOFF_CORNER=ff HANDOFF_ARRIVALS=$$@ \
+	    $(SDC_SESSION) 2>&1 | tee $(PACKAGE)/ame_$(1)_$(2)_ff.log
 
-$(PACKAGE)/ame_%.sdc: constraints/ame_%.sdc $(SDC_INPUTS) $(PACKAGE)/ame_%_ff.arrivals
-	HANDOFF_MODE=$* HANDOFF_CORNER=ss HANDOFF_ARRIVALS=$(PACKAGE)/ame_$*_ss.arrivals \
-	    HANDOFF_OTHER=$(PACKAGE)/ame_$*_ff.arrivals HANDOFF_SDC=$@ \
-	    $(SDC_SESSION) 2>&1 | tee $(PACKAGE)/ame_$*_ss.log
-
-# The FF files are kept, so that a second make finds nothing to redo
-.SECONDARY: $(PACKAGE)/ame_func_ff.arrivals $(PACKAGE)/ame_shift_ff.arrivals
+$(PACKAGE)/ame_$(1)_$(2).sdc: constraints/ame_$(1).sdc $(SDC_INPUTS) $(PACKAGE)/ame_$(1)_$(2)_ff.arrivals
+	AME_GRADE=$(2) HANDOFF_MODE=$(1) HANDOFF_CORNER=ss HANDOFF_ARRIVALS=$(PACKAGE)/ame_$(1)_$(2)_ss.arrivals \
+	    HANDOFF_OTHER=$(PACKAGE)/ame_$(1)_$(2)_ff.arrivals HANDOFF_SDC=$$@ \
+	    $(SDC_SESSION) 2>&1 | tee $(PACKAGE)/ame_$(1)_$(2)_ss.log
 
 # The same constraints counted from the FF arrivals, for hold at FF: with
 # the SS numbers there, outputs read hold misses of about 60 ps that the
 # block does not have, and inputs hide part of their hold loss.
-$(PACKAGE)/ame_%_ff.sdc: constraints/ame_%.sdc $(SDC_INPUTS) $(PACKAGE)/ame_%.sdc
-	HANDOFF_MODE=$* HANDOFF_CORNER=ff HANDOFF_ARRIVALS=$(PACKAGE)/ame_$*_ff_sdc.arrivals \
-	    HANDOFF_OTHER=$(PACKAGE)/ame_$*_ss.arrivals HANDOFF_SDC=$@ \
-	    $(SDC_SESSION) 2>&1 | tee $(PACKAGE)/ame_$*_ff_sdc.log
+$(PACKAGE)/ame_$(1)_$(2)_ff.sdc: constraints/ame_$(1).sdc $(SDC_INPUTS) $(PACKAGE)/ame_$(1)_$(2).sdc
+	AME_GRADE=$(2) HANDOFF_MODE=$(1) HANDOFF_CORNER=ff HANDOFF_ARRIVALS=$(PACKAGE)/ame_$(1)_$(2)_ff_sdc.arrivals \
+	    HANDOFF_OTHER=$(PACKAGE)/ame_$(1)_$(2)_ss.arrivals HANDOFF_SDC=$$@ \
+	    $(SDC_SESSION) 2>&1 | tee $(PACKAGE)/ame_$(1)_$(2)_ff_sdc.log
+
+# The FF files are kept, so that a second make finds nothing to redo
+.SECONDARY: $(PACKAGE)/ame_$(1)_$(2)_ff.arrivals
+endef
+
+$(foreach mode,func shift,$(foreach grade,$(GRADES),$(eval $(call handoff_sdc_rules,$(mode),$(grade)))))
 
 $(SCAN_CHAINS): $(BUILD)/8_final.odb flow/scan_chains.tcl constraints/ame_shift.sdc
 	@mkdir -p $(PACKAGE)
@@ -283,10 +273,7 @@ handoff: views $(HANDOFF_SDCS) $(SCAN_CHAINS)
 	cp $(BUILD)/views/ame_ss.spef    $(HANDOFF)/ame.spef
 	cp $(BUILD)/coupled/final/SS.spef $(HANDOFF)/ame_ss.spef
 	cp $(BUILD)/coupled/final/FF.spef $(HANDOFF)/ame_ff.spef
-	cp $(PACKAGE)/ame_func.sdc       $(HANDOFF)/ame_func.sdc
-	cp $(PACKAGE)/ame_shift.sdc      $(HANDOFF)/ame_shift.sdc
-	cp $(PACKAGE)/ame_func_ff.sdc    $(HANDOFF)/ame_func_ff.sdc
-	cp $(PACKAGE)/ame_shift_ff.sdc   $(HANDOFF)/ame_shift_ff.sdc
+	cp $(HANDOFF_SDCS)               $(HANDOFF)/
 	cp constraints/grade.tcl         $(HANDOFF)/grade.tcl
 	cp $(PACKAGE)/ame_scan_chains.txt $(HANDOFF)/ame_scan_chains.txt
 
@@ -304,29 +291,32 @@ CHECK_SESSION   := $(OPENROAD) -threads $(THREADS) flow/handoff_sdc_check.tcl
 # package alone, must give the same worst slacks within a picosecond.
 check-handoff-sdc: handoff
 	@mkdir -p $(HANDOFF_CHECKS)
-	status=0; for run in func:ss:ame_func func:ff:ame_func_ff shift:ss:ame_shift shift:ff:ame_shift_ff; do \
-	    mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; view=$${rest#*:}; \
-	    CHECK_SDC=constraints/ame_$$mode.sdc CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_$$corner.spef \
-	        CHECK_CORNER=$$corner CHECK_FIGURES=$(HANDOFF_CHECKS)/project_$${mode}_$$corner.txt \
-	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/project_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/project_$${mode}_$$corner.log; \
-	    CHECK_SDC=$(HANDOFF)/$$view.sdc CHECK_PACKAGE=$(HANDOFF) CHECK_NETLIST=$(HANDOFF)/ame.v \
+	status=0; for grade in $(GRADES); do \
+	  for run in func:ss:ame_func_$$grade func:ff:ame_func_$${grade}_ff \
+	             shift:ss:ame_shift_$$grade shift:ff:ame_shift_$${grade}_ff; do \
+	    mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; view=$${rest#*:}; name=$${mode}_$${grade}_$$corner; \
+	    AME_GRADE=$$grade CHECK_SDC=constraints/ame_$$mode.sdc CHECK_NETLIST=$(HANDOFF)/ame.v \
+	        CHECK_SPEF=$(HANDOFF)/ame_$$corner.spef CHECK_CORNER=$$corner CHECK_FIGURES=$(HANDOFF_CHECKS)/project_$$name.txt \
+	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/project_$$name.log 2>&1 || status=1; \
+	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/project_$$name.log; \
+	    AME_GRADE=$$grade CHECK_SDC=$(HANDOFF)/$$view.sdc CHECK_PACKAGE=$(HANDOFF) CHECK_NETLIST=$(HANDOFF)/ame.v \
 	        CHECK_SPEF=$(HANDOFF)/ame_$$corner.spef CHECK_CORNER=$$corner \
-	        CHECK_FIGURES=$(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.txt \
-	        CHECK_REFERENCE=$(HANDOFF_CHECKS)/project_$${mode}_$$corner.txt \
-	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.log; \
+	        CHECK_FIGURES=$(HANDOFF_CHECKS)/handoff_$$name.txt \
+	        CHECK_REFERENCE=$(HANDOFF_CHECKS)/project_$$name.txt \
+	        $(CHECK_SESSION) > $(HANDOFF_CHECKS)/handoff_$$name.log 2>&1 || status=1; \
+	    grep "^handoff_sdc_check" $(HANDOFF_CHECKS)/handoff_$$name.log; \
+	  done; \
 	done; exit $$status
 
 # A copy of the func file that sources the sign-off helper again and
 # moves its input delays must fail, naming both faults
 check-handoff-sdc-bad: handoff
 	@mkdir -p $(HANDOFF_CHECKS)
-	python3 tests/cases/handoff_sdc_outside.py $(HANDOFF)/ame_func.sdc $(HANDOFF)/grade.tcl $(HANDOFF_CHECKS)/bad_package
-	CHECK_SDC=constraints/ame_func.sdc CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_ss.spef \
+	python3 tests/cases/handoff_sdc_outside.py $(HANDOFF)/ame_func_1ghz.sdc $(HANDOFF)/grade.tcl $(HANDOFF_CHECKS)/bad_package
+	AME_GRADE=1ghz CHECK_SDC=constraints/ame_func.sdc CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_ss.spef \
 	    CHECK_CORNER=ss CHECK_FIGURES=$(HANDOFF_CHECKS)/bad_project.txt \
 	    $(CHECK_SESSION) > $(HANDOFF_CHECKS)/bad_project.log 2>&1
-	CHECK_SDC=$(HANDOFF_CHECKS)/bad_package/ame_func.sdc CHECK_PACKAGE=$(HANDOFF_CHECKS)/bad_package \
+	AME_GRADE=1ghz CHECK_SDC=$(HANDOFF_CHECKS)/bad_package/ame_func_1ghz.sdc CHECK_PACKAGE=$(HANDOFF_CHECKS)/bad_package \
 	    CHECK_NETLIST=$(HANDOFF)/ame.v CHECK_SPEF=$(HANDOFF)/ame_ss.spef CHECK_CORNER=ss \
 	    CHECK_FIGURES=$(HANDOFF_CHECKS)/bad_handoff.txt CHECK_REFERENCE=$(HANDOFF_CHECKS)/bad_project.txt \
 	    $(CHECK_SESSION)
@@ -350,16 +340,12 @@ check-handoff-sdc-fails:
 # and parasitics stay build products, and only their hashes are kept. Each
 # entry is view:target:kept, with the target that makes the view. The
 # views come from RELEASE_HANDOFF, which the target RELEASE_FROM builds.
-# Release 1.2's views, from level ame's hand-off, stand in release/1.2;
-# a later level writes release/ from its own hand-off folder, for example
-# make release RELEASE=release RELEASE_HANDOFF=build/ame_eco1/handoff
-# RELEASE_FROM=(the target that builds that folder).
-RELEASE         := release/1.2
+# Earlier releases' views stand in release/1.2 and release/1.3.
+RELEASE         := release
 RELEASE_HANDOFF := $(HANDOFF)
 RELEASE_FROM    := handoff
 RELEASE_VIEWS   := ame.lef:final:release ame_ss.lib:views:release ame_ff.lib:views:release \
-                   ame_func.sdc:handoff:release ame_shift.sdc:handoff:release \
-                   ame_func_ff.sdc:handoff:release ame_shift_ff.sdc:handoff:release \
+                   $(addsuffix .sdc:handoff:release,$(HANDOFF_NAMES)) \
                    grade.tcl:handoff:release ame_scan_chains.txt:handoff:release \
                    ame.v:final:build ame.gds:gds:build ame.spef:final:build \
                    ame_ss.spef:views:build ame_ff.spef:views:build
@@ -371,20 +357,19 @@ release: $(RELEASE_FROM)
 	python3 scripts/release_manifest.py --built $(RELEASE_HANDOFF) --release $(RELEASE) \
 	    $(addprefix --view ,$(RELEASE_VIEWS)) --out $(RELEASE)/manifest.txt
 
-# Every stage of both levels from empty build folders: release 1.2's
-# layout, ECO 1 on it, the sign-off command at each level and the
-# project's own checks. The sign-off runs go in turn beside the own checks,
-# which take a third of the threads. Every step runs; the target fails if
-# any failed. SIGNOFF_FLAGS passes more options to the sign-off command,
-# such as --record after a change that moves its figures.
+# The one layout from an empty build folder, the sign-off command at each
+# level (850 MHz and 1 GHz, both on that layout) and the project's own
+# checks. The sign-off runs go in turn beside the own checks, which take a
+# third of the threads. Every step runs; the target fails if any failed.
+# SIGNOFF_FLAGS passes more options to the sign-off command, such as
+# --record after a change that moves its figures.
 SIGNOFF_FLAGS   :=
 SIGNOFF_LOGS    := build/signoff_logs
 CHECK_THREADS   := 4
 
 signoff:
-	rm -rf $(BUILD) $(ECO1) $(HANDOFF) $(SIGNOFF_LOGS)
+	rm -rf $(BUILD) $(HANDOFF) $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory final handoff
-	$(MAKE) --no-print-directory eco1
 	@mkdir -p $(SIGNOFF_LOGS)
 	@run() { \
 	    local name=$$1; shift; echo "signoff: $$name"; \
@@ -394,23 +379,21 @@ signoff:
 	checks="$(MAKE) --no-print-directory THREADS=$(CHECK_THREADS)"; \
 	( status=0; \
 	  run sign-off          signoff run signoff/ame.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	  run sign-off-eco1     signoff run signoff/ame_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  run sign-off-1ghz     signoff run signoff/ame_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	  exit $$status ) & signoff_lane=$$!; \
 	( status=0; \
 	  run backend-checks    $$checks -k backend-checks trunk-guard || status=1; \
+	  run abstract          $$checks check-abstract check-abstract-fails || status=1; \
 	  run coupled-timing    $$checks coupled-timing || status=1; \
 	  run handoff-sdc       $$checks check-handoff-sdc || status=1; \
 	  run reset-x           $$checks reset-x || status=1; \
 	  run bench-depth24     $$checks bench-depth24 || status=1; \
-	  run eco1-checks       $$checks eco1-checks || status=1; \
-	  run eco1-start-fails  $$checks eco1-start-fails || status=1; \
-	  run eco1-reset-x      $$checks eco1-reset-x || status=1; \
-	  run eco1-fetch-fails  $$checks eco1-fetch-negative || status=1; \
+	  run fetch-negative    $$checks fetch-negative || status=1; \
 	  exit $$status ) & check_lane=$$!; \
 	status=0; \
 	wait $$signoff_lane || status=1; \
 	wait $$check_lane || status=1; \
-	for level in sign-off sign-off-eco1; do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done; \
+	for level in sign-off sign-off-1ghz; do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done; \
 	exit $$status
 
 #---------------------------------------------------------------------------
@@ -440,9 +423,7 @@ doc/ame_placed.png: $(BUILD)/4_place.odb
 include tb/tb.mk
 -include scripts/coupling.mk
 -include scripts/records.mk
-include eco/eco1.mk
-include eco/function.mk
-include eco/bench.mk
+-include scripts/abstract.mk
 
 #---------------------------------------------------------------------------
 # Clean

@@ -1,6 +1,6 @@
 #===========================================================================
 # ame.toml
-# Sign-off configuration of the dispatch engine
+# Sign-off configuration of the 850 MHz grade
 #===========================================================================
 
 include = "signoff/ame.limits.toml"
@@ -15,13 +15,16 @@ gds   = "build/ame/8_final.gds"
 # Modes
 #---------------------------------------------------------------------------
 
+# The one layout is built at 1 GHz and read here at the 850 MHz grade
 [[mode]]
 name = "func"
 sdc  = ["constraints/ame_func.sdc"]
+vars = { AME_GRADE = "850mhz" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ame_shift.sdc"]
+vars = { AME_GRADE = "850mhz" }
 
 #---------------------------------------------------------------------------
 # Macros
@@ -47,15 +50,17 @@ model = ["model/sram/fakeram7_64x256.v"]
 
 # The clock-gate checkers and the hazard covers bind into the design, which
 # the main bench may not do, so they run as a bench of their own. Its runs
-# are those that must reach a cover. The mutant runs read a flattened
-# netlist, where only the checker on the gate cells binds, so the covers
-# are judged there only where they are bound.
+# are those that must reach a cover, and the second random seed, which
+# gave its place in the design's own bench of twelve runs to test=fetch.
+# The mutant runs read a flattened netlist, where only the checker on the
+# gate cells binds, so the covers are judged there only where they are
+# bound.
 [[extra_bench]]
 top       = "ame_tb"
 files     = ["model/ame_model.sv", "tb/ame_tb_pkg.sv", "tb/ame_gate_checker.sv",
              "tb/ame_covers.sv", "tb/ame_binds.sv", "tb/ame_tb.sv"]
 plusargs  = ["+test=hazard", "+test=counterexamples", "+test=reply", "+test=slots", "+test=reg_reset",
-             "+test=reset_commit"]
+             "+test=reset_commit", "+test=random +seed=2"]
 timescale = "1ns/1ps"
 
 #---------------------------------------------------------------------------
@@ -117,44 +122,60 @@ reason = "notification bits 23:19 hold no field and are zero by the specificatio
 # Hand-off views
 #---------------------------------------------------------------------------
 
-# The views committed under release/1.2 must equal those that make handoff
-# has just built. Release 1.2's views are kept there, since release/ holds
-# the views of the level after ECO 1. The netlist, GDS and parasitics are
-# not committed; the manifest holds their hashes.
+# The views committed under release/ must equal those that make handoff
+# has just built. Both grades share them, with an SDC for each mode,
+# corner and grade. The netlist, GDS and parasitics are not committed; the
+# manifest holds their hashes.
 [[rebuilt]]
-committed = "release/1.2/ame.lef"
+committed = "release/ame.lef"
 built     = "build/handoff/ame.lef"
 
 [[rebuilt]]
-committed = "release/1.2/ame_ss.lib"
+committed = "release/ame_ss.lib"
 built     = "build/handoff/ame_ss.lib"
 
 [[rebuilt]]
-committed = "release/1.2/ame_ff.lib"
+committed = "release/ame_ff.lib"
 built     = "build/handoff/ame_ff.lib"
 
 [[rebuilt]]
-committed = "release/1.2/ame_func.sdc"
-built     = "build/handoff/ame_func.sdc"
+committed = "release/ame_func_850mhz.sdc"
+built     = "build/handoff/ame_func_850mhz.sdc"
 
 [[rebuilt]]
-committed = "release/1.2/ame_shift.sdc"
-built     = "build/handoff/ame_shift.sdc"
+committed = "release/ame_func_850mhz_ff.sdc"
+built     = "build/handoff/ame_func_850mhz_ff.sdc"
 
 [[rebuilt]]
-committed = "release/1.2/ame_func_ff.sdc"
-built     = "build/handoff/ame_func_ff.sdc"
+committed = "release/ame_func_1ghz.sdc"
+built     = "build/handoff/ame_func_1ghz.sdc"
 
 [[rebuilt]]
-committed = "release/1.2/ame_shift_ff.sdc"
-built     = "build/handoff/ame_shift_ff.sdc"
+committed = "release/ame_func_1ghz_ff.sdc"
+built     = "build/handoff/ame_func_1ghz_ff.sdc"
 
 [[rebuilt]]
-committed = "release/1.2/grade.tcl"
+committed = "release/ame_shift_850mhz.sdc"
+built     = "build/handoff/ame_shift_850mhz.sdc"
+
+[[rebuilt]]
+committed = "release/ame_shift_850mhz_ff.sdc"
+built     = "build/handoff/ame_shift_850mhz_ff.sdc"
+
+[[rebuilt]]
+committed = "release/ame_shift_1ghz.sdc"
+built     = "build/handoff/ame_shift_1ghz.sdc"
+
+[[rebuilt]]
+committed = "release/ame_shift_1ghz_ff.sdc"
+built     = "build/handoff/ame_shift_1ghz_ff.sdc"
+
+[[rebuilt]]
+committed = "release/grade.tcl"
 built     = "build/handoff/grade.tcl"
 
 [[rebuilt]]
-committed = "release/1.2/ame_scan_chains.txt"
+committed = "release/ame_scan_chains.txt"
 built     = "build/handoff/ame_scan_chains.txt"
 
 #---------------------------------------------------------------------------
@@ -168,3 +189,8 @@ built     = "build/handoff/ame_scan_chains.txt"
 [[goal]]
 figure = "power_mw"
 max    = 48.0
+
+# Fetches, like the other inline atomics, one every 2 cycles
+[[goal]]
+figure = "bench_fetch_cycles_per_op"
+max    = 2.0
