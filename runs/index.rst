@@ -168,6 +168,16 @@ did not record them. Overflow counts edges short of tracks.
      - n/a
      - n/a
      - :doc:`run16_1ghz_classes`
+   * - 17
+     - release 1.3's folded RTL (commit efe3cd8), built again at 1 GHz
+     - clock tree
+     - -125.3
+     - -8,964.0
+     - +6.0
+     - n/a
+     - n/a
+     - 18,114 (placed)
+     - :doc:`run17_first_placement`
    * - 14
      - ECO 1 (commit d52e131), run 13's build
      - sign-off of ame_eco1, with record

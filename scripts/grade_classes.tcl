@@ -28,9 +28,32 @@ switch -- $corner {
     }
 }
 
+# CLASS_SPEF=estimate times a placed or clock-tree layout on estimated
+# wires, with ideal clocks unless CLASS_TREE=1 says the tree is built
+set estimate [expr {$spef_file eq "estimate"}]
+set tree [expr {!$estimate}]
+if {[info exists ::env(CLASS_TREE)] && $::env(CLASS_TREE) ne ""} {
+    set tree $::env(CLASS_TREE)
+    if {$tree ni {0 1}} {
+        puts "FAIL grade_classes: unknown CLASS_TREE '$tree', give 0 or 1"
+        exit 1
+    }
+    if {!$estimate && !$tree} {
+        puts "FAIL grade_classes: CLASS_TREE=0 needs CLASS_SPEF=estimate, a routed layout has its tree"
+        exit 1
+    }
+}
+
 source flow/settings.tcl
 
-foreach file [list $def_file $spef_file $flow_sdc {*}[kit_libs $corner] {*}[macro_libs]] {
+set inputs [list $def_file $flow_sdc {*}[kit_libs $corner] {*}[macro_libs]]
+if {$estimate} {
+    source flow/settings_backend.tcl
+    lappend inputs $kit_rc
+} else {
+    lappend inputs $spef_file
+}
+foreach file $inputs {
     if {![file exists $file]} {
         puts "FAIL grade_classes: no file $file"
         exit 1
@@ -53,16 +76,40 @@ foreach lib [concat [kit_libs $corner] [macro_libs]] {
 }
 read_def $def_file
 
+# The clock root buffer exists only once the tree is built; the layout
+# tool adds a number to its name
+if {$estimate && [llength [get_cells -quiet clk_root*]] != $tree} {
+    puts "FAIL grade_classes: CLASS_TREE=$tree, but $def_file has [expr {$tree ? "no" : "a"}] clock root"
+    exit 1
+}
+
 # The port budgets take their reference pin from the propagated clock
 # arrivals, so the parasitics go in before the constraints and once more
 # after them.
-read_spef $spef_file
-set ::clock_tree_built 1
+proc read_parasitics {} {
+    if {$::estimate} {
+        estimate_parasitics -placement
+    } else {
+        read_spef $::spef_file
+    }
+}
+
+# Estimates take the flow's wire values: the kit's, with clock wire on M5
+if {$estimate} {
+    set_wire_values
+}
+read_parasitics
+
+# The flow's stages leave the scan enable live, and so does an estimate
+set ::clock_tree_built $tree
+if {$estimate} {
+    set ::scan_en_free 1
+}
 if {[catch {read_sdc $flow_sdc} message]} {
     puts "FAIL grade_classes: constraints not read: $message"
     exit 1
 }
-read_spef $spef_file
+read_parasitics
 
 set worst [sta::worst_slack_cmd $delay]
 if {abs($worst) > 1e-6} {
@@ -195,8 +242,14 @@ set failing [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count
 
 set stream [open $endpoint_file w]
 puts $stream "# layout: $def_file"
-puts $stream "# parasitics: $spef_file"
-puts $stream "# constraints: $flow_sdc, mode func, grade $grade, clock tree built"
+if {$estimate} {
+    puts $stream "# parasitics: estimated from placement, clock wire on $cts_wire_layer"
+    set clocks [expr {$tree ? "clock tree built" : "ideal clocks"}]
+    puts $stream "# constraints: $flow_sdc, mode func, grade $grade, $clocks, scan enable live"
+} else {
+    puts $stream "# parasitics: $spef_file"
+    puts $stream "# constraints: $flow_sdc, mode func, grade $grade, clock tree built"
+}
 puts $stream "# corner: $corner, $check"
 puts $stream "# unannotated: $unannotated drivers without parasitics, $partial in part"
 puts $stream [format "# worst: %.1f ps" [expr {$worst * 1e12}]]
@@ -273,6 +326,13 @@ proc clock_figures {path_end} {
     set capture [expr {[$path_end target_clk_delay] * 1e12}]
     if {[is_port $start]} {
         return [format "launch_clock=none capture_clock=%.1f lead=none" $capture]
+    }
+
+    # An ideal clock's pin arrival still carries the unbuilt net's delay,
+    # which the path does not take, so the path's own latency is given.
+    if {!$::tree} {
+        set launch [expr {[$path_end source_clk_latency] * 1e12}]
+        return [format "launch_clock=%.1f capture_clock=%.1f lead=%.1f" $launch $capture [expr {$launch - $capture}]]
     }
     set clock_pin [get_pins -quiet [get_full_name [$start instance]]/CLK]
     if {![llength $clock_pin]} {
