@@ -156,6 +156,9 @@ proc loads_of {net} {
     return $loads
 }
 
+# The tree stage may put a gate with a late enable on the SLVT cell
+set gate_masters [list $cts_macro_gate [string map {_75t_R _75t_SL} $cts_macro_gate]]
+
 set placed {}
 set table {}
 foreach wrapper $macro_wrappers {
@@ -184,7 +187,7 @@ foreach wrapper $macro_wrappers {
         && [[$buffer getMaster] getName] eq $cts_macro_buffer
         && [loads_of $pin_net] eq [list $macro]
         && $gate ne "NULL" && [$gate getName] eq "$wrapper.u_macro_gate.u_cell"
-        && [[$gate getMaster] getName] eq $cts_macro_gate
+        && [[$gate getMaster] getName] in $gate_masters
         && [loads_of [[$gate findITerm GCLK] getNet]] eq [list $buffer]
         && $tap ne "NULL"}]
     set names [lmap inst [list $tap $gate $buffer] {
