@@ -357,8 +357,9 @@ release: $(RELEASE_FROM)
 	python3 scripts/release_manifest.py --built $(RELEASE_HANDOFF) --release $(RELEASE) \
 	    $(addprefix --view ,$(RELEASE_VIEWS)) --out $(RELEASE)/manifest.txt
 
-# The one layout from an empty build folder, the sign-off command at each
-# level (850 MHz and 1 GHz, both on that layout) and the project's own
+# The one layout from an empty build folder, its hand-off (the timing
+# sessions of each mode and grade four at a time), the sign-off command at
+# each level (850 MHz and 1 GHz, both on that layout) and the project's own
 # checks. The sign-off runs go in turn beside the own checks, which take a
 # third of the threads. Every step runs; the target fails if any failed.
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
@@ -369,7 +370,8 @@ CHECK_THREADS   := 4
 
 signoff:
 	rm -rf $(BUILD) $(HANDOFF) $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory final handoff
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory -j 4 THREADS=3 handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	@run() { \
 	    local name=$$1; shift; echo "signoff: $$name"; \
