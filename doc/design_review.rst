@@ -305,3 +305,41 @@ contradicts.
      - The candidate pair is registered, so an entry released at its response is allocated again two cycles later, and 32 entries give 65/32 = 2.03 cycles.
      - Not acted on: the design counts the entry released at the last edge as a candidate (R1), and the signed-off bench measures 2.000 cycles at latency 62 with 32 entries (run 11). The fetch's rate is measured the same way.
      - ``bench_fetch_cycles_per_op`` goal on ``ame_eco1``; ``bench_atomic_cycles_per_op`` on both levels
+
+6. Findings on the 1 GHz grade
+==============================
+
+The plan of release 2.0, which signs off one layout at 850 MHz and at 1 GHz,
+was reviewed against the requirements and the rest of the plan. The findings
+below are fixed in the specification, the flow and the sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - The plan's list of 1 GHz classes left out the worst, the argument-bank gate enables. Register-to-gate paths lose the whole 176 ps between the grades, so bank 7's enable, at +84.1 ps at 850 MHz in run 11, comes to about -92 ps at 1 GHz, and banks 6, 5 and 4 to about -74, -48 and -23 ps. By the review's estimate about 96 ps of it is the clock lead that covers the macros' input hold, and bank 7 stands about 170 um from the control logic, so threshold swaps alone cannot close it.
+     - The class is listed with its figures, and its fix was planned before the first 1 GHz placement. The gates of banks 4 to 7 hang three buffer levels above the leaf instead of five, and hold repair pads those banks' inputs (specification 5.1). Release 1.3's layout was timed at 1 GHz first, and every failing class was listed before any fix.
+     - Run 16 (release 1.3's layout at 1 GHz, 459 failing endpoints in 40 classes, bank 7's enable at -125.4 ps on OpenROAD's timer with the chip's buses). Run 17 (the first 1 GHz placement). Sign-off slack of both levels: see the release run.
+   * - F2
+     - medium
+     - Release 1.3 can no longer be signed off from its commit. At ed83316 the sign-off command's lock check compares with the new lock and fails at both levels, and ``ame_eco1.limits.toml`` is no longer locked.
+     - Release 1.3 is reproduced from ed83316 by its make targets and checked against its manifest hashes and run 15's record. A new sign-off of it needs its own lock. Its views stay in release/1.3/ beside release/1.2/.
+     - The README (*Redwing-AME active-message dispatch engine*, section 1) and the integration notes (*Redwing-AME dispatch engine: integration notes*, section 1); release/1.3/ with its manifest
+   * - F3
+     - medium
+     - The two levels cannot share one design file. Sign-off runs the bench at the design file's first clock (1.176 ns) and holds the workload's power run to the SDC's period, so at 1 GHz the power and drop checks would fail. The design file also had no ``test=fetch``, so the fetch goal had no figure.
+     - Level ``ame_1ghz`` has its own design file (design_1ghz.json), which differs from level ``ame``'s in the core clock alone. Both levels run ``test=fetch`` in the own bench, with the second random seed in the extra bench (specification 10.1).
+     - The two design files, which differ in the core clock's period and target alone. Level ``ame_1ghz``'s power, drop, bench and goal checks: see the release run.
+   * - F4
+     - low
+     - The fetch checks' negative runs left with the ECO, whose make file held the only run that showed them failing on bad copies of the RTL.
+     - ``make fetch-negative`` in the main bench's make file (tb/tb.mk) builds the bad copies from rtl/ and runs in ``make signoff``.
+     - ``make fetch-negative``: ``test=fetch`` passes on the RTL and fails on each of its three bad copies with its own line (specification 10.4)

@@ -8,10 +8,17 @@ Redwing-AME dispatch engine: specification
 The active-message dispatch engine ``ame`` takes messages from the NIC's
 receive pipeline, reads each handler's descriptor, and either runs the handler
 inline against the NIC's atomic cache or hands it to the host. It is one flat
-block on ASAP7, clocked at 850 MHz (1.176 ns) and signed off under a ten-year
-long-life grade. It holds ten SRAM macros and about 48,000 cell instances. The
-ports, formats, registers and the outcome of every collision seen at the ports
-are given in *Redwing-AME dispatch engine: interface*.
+block on ASAP7, signed off under a ten-year long-life grade. It holds ten SRAM
+macros and about 48,000 cell instances. The ports, formats, registers and the
+outcome of every collision seen at the ports are given in *Redwing-AME dispatch
+engine: interface*.
+
+The block has two speed grades on one layout, 850 MHz (1.176 ns) and 1 GHz
+(1.0 ns). The layout is built at 1 GHz, and each grade has its own sign-off
+level, ``ame`` at 850 MHz and ``ame_1ghz`` at 1 GHz. Rates and latencies are
+stated in cycles and are the same at both grades, so two-beat host handlers,
+one every two cycles, reach 425 million a second at 850 MHz and 500 million a
+second at 1 GHz.
 
 Inline handlers are puts, which write the staged argument words one 64-bit word
 per request, and atomics, which read one word, modify it in the atomic unit and
@@ -35,12 +42,13 @@ planned value, and 24 to 32 is the accepted range.
 
 The block has two clocks and two modes, listed below.
 
-===========  ==============  ==============  ====================================
-Clock        ``func``        ``shift``       Domain
-===========  ==============  ==============  ====================================
-``clk``      1.176 ns        10 ns           everything but the register port
-``reg_clk``  10 ns           10 ns           register port, asynchronous to clk
-===========  ==============  ==============  ====================================
+===========  ======================  ==============  ====================================
+Clock        ``func``                ``shift``       Domain
+===========  ======================  ==============  ====================================
+``clk``      1.176 ns or 1.0 ns by   10 ns           everything but the register port
+             grade
+``reg_clk``  10 ns                   10 ns           register port, asynchronous to clk
+===========  ======================  ==============  ====================================
 
 Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` holds
 both at 1 and runs both clocks at 100 MHz. Scan is full: 16 chains on ``clk``
@@ -140,15 +148,34 @@ write reaches the output register. The middle term closes the gap in which a
 released atomic's write-back is neither in an entry nor in the buffer; without it
 a second fetch-add to the word reads the old value and one update is lost.
 
-4.4 Release, write-back buffer and request port
------------------------------------------------
+4.4 Responses, release, write-back buffer and request port
+-----------------------------------------------------------
+
+Each entry takes a response by its own decode of the tag and its own pending
+bit. Entry i accepts a response when the response is valid, the tag is i and
+the entry is pending (``response_valid && tag == i && entry_pending[i]``).
+The tag does not select ``entry_pending`` through a 32:1 multiplexer, so the
+late tag reaches each entry's data gate through its decode and one AND. A
+response is accepted when any entry accepts it (the OR of the entries'
+accepts), and the stray flag is registered from a valid response that no entry
+accepts.
 
 An entry is released at the end of its response's handshake cycle when the
 write-back buffer can take its write-back in the next cycle, and otherwise when
-it can. A released entry serves as ``alt`` in the cycle of its release only
-when no registered entry is free (4.2). The write-back buffer yields the request port to a read of another word, so the
-read that reuses a just-released entry is never pushed back by that entry's own
-write-back. It goes ahead of a put word.
+it can. The release one-hot names the lowest waiting entry, or the accepting
+entry when none waits, and both choices are gated by the prediction that the
+write-back buffer is empty in the next cycle. It therefore comes from the
+entries' own accepts and not from a compare with the tag. A released entry
+serves as ``alt`` in the cycle of its release only when no registered entry is
+free (4.2). The write-back buffer yields the request port to a read of another
+word, so the read that reuses a just-released entry is never pushed back by
+that entry's own write-back. It goes ahead of a put word.
+
+The accept and release of release 2.0 change no register and no cycle.
+``make equiv-release13`` proves the RTL equal to release 1.3's RTL with the
+equivalence tool (exit 0). Its negative, ``make equiv-release13-fails``, ends
+in a difference on a copy of the RTL in which entry 3 accepts a response
+whether it is pending or not (section 10.4).
 
 4.5 Reply credits
 -----------------
@@ -307,28 +334,43 @@ the shifting registers. The macros' contents are not kept through scan shift.
 In capture, with ``scan_en`` at 0, the gates follow ``ce_in`` as in functional
 mode.
 
-The clock tree hangs each gate on the register tree five buffer levels above
-the nearest leaf of ungated registers, places it halfway between that tap and
-the macro's clock pin, and drives the pin through a BUFx16f placed beside it.
-The gate, the pin buffer and their wires take the place of part of those five
-levels, so the macro is clocked ahead of the registers that drive and take its
-pins. The layout may size the gate's cell up (``ICGx5_ASAP7_75t_R`` in the
-final layout). The gate's delay is counted once, inside that lead, which has
-the effects below.
+The clock tree hangs each gate on the register tree above the nearest leaf of
+ungated registers, places it halfway between that tap and the macro's clock
+pin, and drives the pin through a BUFx16f placed beside it. The gates of the
+descriptor table, the reply queue and argument banks 0 to 3 hang five buffer
+levels above the leaf, and those of argument banks 4 to 7 three levels. A net
+drives at most two macro gates, and a further gate hangs one level lower,
+since seven gates on one net left its far pins at 51.2 ps of clock slew in
+the coupled timing check on the first 1 GHz layout. The
+gate, the pin buffer and their wires take the place of part of those levels,
+so the macro is clocked ahead of the registers that drive and take its pins.
+The layout sizes the gate's cell up (``ICGx5_ASAP7_75t_R``), and a gate whose
+enable is late takes the SLVT cell of its size (section 7). The gate's delay
+is counted once, inside that lead, which has the effects below.
 
 * The latch takes ``ce_in`` during the low phase, so ``ce_in`` must settle a
   setup time before the rising edge at the gate's clock pin. That pin is
   reached earlier than the registers that launch the enable, by part of the
-  five buffer levels, so the enable loses that time for setup and gains it for hold.
+  buffer levels, so the enable loses that time for setup and gains it for hold.
 * The macro's address, data and enable pins are launched after the macro's
   clock edge, so they gain the lead for hold and lose it for setup. Hold is the
   tighter check at these pins, because the macro's hold time is long.
 * Paths from ``rd_out`` start earlier by the lead, so they gain it for setup
   and lose it for hold, which the macro's access time covers.
 
-The setup slack of the enable at each gate and of ``ce_in`` at its macro is
-listed below in ps, at SS with the grade's derates, from the placed layout of
-commit 9aac3d7 with ideal clocks.
+Argument banks 4 to 7 stand furthest from the bank control, about 145 um for
+bank 7, and their enables lost the lead at 1 GHz. In run 16, which timed
+release 1.3's layout at 1 GHz, bank 7's enable missed setup by 125.4 ps with
+its gate clocked 207.8 ps ahead of the launching register (*Run 16: release
+1.3's layout timed at 1 GHz*, section 3.1). Their gates therefore hang three
+levels above the leaf instead of five, which gives their enables back about two
+buffer levels of lead. Their macro inputs lose the same time for hold, and
+hold repair pads those inputs instead.
+
+The tables below are the history of release 1.2 at 850 MHz, with every gate
+five levels above the leaf. The setup slack of the enable at each gate and of
+``ce_in`` at its macro is listed below in ps, at SS with the grade's derates,
+from the placed layout of commit 9aac3d7 with ideal clocks.
 
 =================  ===============  ====================
 Macro              Enable at gate   ``ce_in`` at macro
@@ -346,10 +388,10 @@ Reply queue        498.1            511.0
 =================  ===============  ====================
 
 The gate's setup time is 62.6 ps on the descriptor table's enable. The slacks
-after the clock tree are listed below in ps, from sign-off's timing of the
-final layout in run 11 (commit 1bcebb3), at SS with the grade's derates. The
-enable loses part of the tree's lead at every gate, and bank 1 now falls in
-line with its neighbours.
+after the clock tree in release 1.2 are listed below in ps, from sign-off's
+timing of the final layout at 850 MHz in run 11 (commit 1bcebb3), at SS with
+the grade's derates. The enable loses part of the tree's lead at every gate,
+and bank 1 falls in line with its neighbours.
 
 =================  ===============  ====================
 Macro              Enable at gate   ``ce_in`` at macro
@@ -366,8 +408,8 @@ Descriptor table   183.7            278.9
 Reply queue        314.9            419.4
 =================  ===============  ====================
 
-In the same run the worst hold at a gate's enable is +143.6 ps at FF, the
-worst hold at a macro input pin +7.3 ps at FF (``wd_in[109]`` of the
+In the same run of release 1.2 the worst hold at a gate's enable is +143.6 ps
+at FF, the worst hold at a macro input pin +7.3 ps at FF (``wd_in[109]`` of the
 descriptor table) and the worst setup of a path from ``rd_out`` +538.1 ps
 at SS.
 
@@ -377,9 +419,10 @@ at SS.
 The outline is a 3:2 rectangle, long side horizontal, sized for 52% utilization
 of cells and macros at the floorplan. The macros take 8,578 um2. It was sized at
 the RTL freeze from the frozen netlist's 7,187 um2 of cells, to 218.7 x 145.8 um
-(31,886 um2), and has been fixed since. The flow takes it as a setting, so a
-later RTL fix cannot move the die, and the floorplan log reports the
-utilization that the current netlist gives.
+(31,886 um2), and has been fixed since. It is the same at both grades, so the
+1 GHz part drops into the chip's floorplan in the place of the 850 MHz part.
+The flow takes it as a setting, so a later RTL fix cannot move the die, and the
+floorplan log reports the utilization that the current netlist gives.
 
 The argument banks stand in a row along the south edge as four back-to-back
 pairs, mirrored so that each pair's pins face a shared channel of at least
@@ -394,7 +437,20 @@ and the register-port domain the south-east.
 
 The pins follow the neighbours: receive stream west, reply stream east,
 atomic-cache and host ports north, register port, scan, clocks and resets
-south. Macro pins keep a halo for about five hold buffers for each input. The
+south. Every signal pin takes the place, layer and shape that release 1.3's
+abstract gives it. The floorplan reads that abstract, writes each pin's shape
+into the layout as it stands there, and stops on a port without a pin in the
+abstract or a pin there without a port.
+
+``make check-abstract`` compares the built abstract with release 1.3's. It
+compares the outline, every pin's direction, use, layer and shape, the pin
+order and the obstruction layers. Obstruction shapes are not compared, because
+the layout inside the block changes from one release to the next.
+``make check-abstract-fails`` passes only when the check fails on a copy of
+release 1.3's abstract with one pin moved one M6 pitch and on one with two pins
+swapped in order (section 10.4).
+
+Macro pins keep a halo for about five hold buffers for each input. The
 tap inserter leaves no taps in rows shorter than 14 um beside macros, so a
 script places the channel taps, and the floorplan check measures tap distance
 there. The south-edge pins and the 256-bit buses cross the macros on M5 to M7,
@@ -414,14 +470,17 @@ reserved track, and for any M7 shape wider than the minimum within the wide-wire
 spacing of one.
 
 The clock root sits at the die centre. Clock nets above the last buffer level
-are routed on M5 and M6 only, with a non-default rule that doubles the spacing
-on M5. They keep off M7, because every free M7 track lies 32 nm from a chip
-bus wire: with those wires switching, trunks with 40 to 90 um of M7 broke the
-clock slew limit. M6 keeps minimum spacing: with double spacing there, the
-trees of the scoreboard's 32 entry clock gates, which start from one spot,
-found too few M6 tracks and 29 trunk nets fell to M4. On M7 the rule asks for
-96 nm of spacing. A wire midway between two reserved tracks has 64 nm on
-either side, so a trunk wire that keeps the rule has no place on M7.
+are routed on M5 and M6 only, under a non-default rule. They keep off M7,
+because every free M7 track lies 32 nm from a chip bus wire. With those wires
+switching, trunks with 40 to 90 um of M7 broke the clock slew limit. Trunks
+keep minimum spacing on M5 as on M6, because the trees of the scoreboard's 32
+entry clock gates start from one spot and need the tracks there. With double
+spacing on M6, 29 trunk nets fell to M4 at 850 MHz. With double spacing on M5
+alone, the denser 1 GHz placement left 64 trunk nets of the gated trees on M4
+after the ECO's three rounds, and with minimum spacing none was left after the
+first route. On M7 the rule asks for 96 nm of spacing. A wire midway between
+two reserved tracks has 64 nm on either side, so a trunk wire that keeps the
+rule has no place on M7.
 
 The router's layer range does not bind the way into a pin, which may leave it
 upwards as well as down. After each detailed route, the route and ECO stages
@@ -436,8 +495,13 @@ slew at most 100 ps.
 Synthesis gives each enable one clock gate, and the placer spreads a gate's
 registers among those of other gates, most of all in the scoreboard, where bit
 k of every entry sits beside bit k of the others. Before the tree is built,
-every gate with more than 24 registers is therefore copied, one copy to each
-cluster of up to 24 of its registers, and each copy stands among its cluster.
+a gate's registers are therefore grouped where they lie more than 20 um
+apart along either side, and each group is cut into clusters of up to 24.
+The gate is copied, one copy to each cluster, and each copy stands among its
+cluster. The grouping keeps a copy's trunk off the long way round a macro:
+the register port's field registers sit in two bank channels 42 um apart,
+and on an earlier 1 GHz layout their one copy's trunk ran 100 um round the
+bank row with 72.2 ps of clock slew.
 The copies share the gate's enable and test enable. They join the register
 tree at leaf level, so a path between two entries, or a scan hop between them,
 shares the tree down to a leaf buffer or its parent, and the clock derates
@@ -446,6 +510,10 @@ and run through one clock leaf at a time, each time on to the leaf that shares
 the deepest branch with the last. The scan enable is a tree of large buffers,
 each driving a cluster of up to 32 scan enable pins, since it changes only
 between shift and capture.
+
+Clock gates are the kit's RVT cell. After the tree is built, every clock gate
+whose enable keeps less than 40 ps of setup at SS takes the SLVT cell of its
+size, whose enable setup time is 20 to 25 ps shorter.
 
 Hold is repaired where one delay cell serves many ends: ahead of a buffer whose
 loads all miss hold (a received data bit, an atomic-cache response bit that
@@ -466,19 +534,42 @@ final layout. The GDS keeps the reserved tracks empty.
 The grid has M1 and M2 rails, M5 and M6 straps, minimum-width M7 straps on free
 tracks only, and M8 and M9 straps, with the block's supply pins on M9. The
 macros' M4 supply pins are strapped on M5. Static drop is at most 3% on each
-rail with each SRAM taken at 3 mW or more. Sign-off takes each macro at its
-Liberty power on the workload plus a fixed 2.9 mW from the specification's
-limits. The Liberty power is 129 uW of leakage with the macro clock gated off
-(section 5.1) and up to 2.42 mW with the clock enabled in every cycle
-(2 x 1.345 pJ at 850 MHz), so every SRAM is taken at 3.03 mW or more whatever
+rail at both grades, with each SRAM taken at 3 mW or more at 850 MHz, which is
+3.53 mW at 1 GHz. Sign-off takes each macro at its Liberty power on the
+workload plus a fixed power from the specification's limits of the level. The
+Liberty power is 129 uW of leakage with the macro clock gated off (section 5.1)
+and 2 x 1.345 pJ a cycle more with the clock enabled in every cycle. The power
+of each SRAM is listed below by grade.
+
+==========================================  ===========  ===========
+SRAM power                                  850 MHz      1 GHz
+==========================================  ===========  ===========
+Added from the limits                       2.9 mW       3.4 mW
+Liberty power, clock enabled every cycle    2.42 mW      2.82 mW
+Taken by sign-off, at least                 3.03 mW      3.53 mW
+==========================================  ===========  ===========
+
+Every SRAM is therefore taken at that power or more at either grade, whatever
 its activity.
 
-The power goal of the block is 48.0 mW on sign-off's figure at TT on the
-workload. Of this, 29.0 mW is the allowance of the ten SRAMs (10 x 2.9 mW),
-which leaves 19.0 mW of Liberty power for the cells and macros. Release 1.1
-set 25.0 mW when the allowance was 0.6 mW a macro (6.0 mW), which is the same
-19.0 mW (25.0 - 6.0 + 29.0 = 48.0). Both figures are estimates, because the
-SRAM views are typical only.
+The power goal of each level is on sign-off's figure at TT on the workload.
+Level ``ame`` keeps 48.0 mW. Of this, 29.0 mW is the allowance of the ten
+SRAMs (10 x 2.9 mW), which leaves 19.0 mW of Liberty power for the cells and
+macros, run 11's 18.1 mW and a 0.9 mW margin. Release 1.1 set 25.0 mW when the
+allowance was 0.6 mW a macro (6.0 mW), which is the same 19.0 mW
+(25.0 - 6.0 + 29.0 = 48.0). For level ``ame_1ghz`` the 19.0 mW is scaled with
+the clock to 22.4 mW, a little high because leakage does not scale, and the
+allowance is 10 x 3.4 = 34.0 mW. The goals are listed below in mW.
+
+==========================================  ===========  ==============
+Share                                       ``ame``      ``ame_1ghz``
+==========================================  ===========  ==============
+Liberty power of the cells and macros       19.0         22.4
+Allowance of the ten SRAMs                  29.0         34.0
+Power goal                                  48.0         56.4
+==========================================  ===========  ==============
+
+These figures are estimates, because the SRAM views are typical only.
 
 8. Grade and constraints
 ========================
@@ -506,12 +597,32 @@ final layout). The script also sets the transitions (100 ps data, 50 ps clock) a
 uncertainties (35 ps setup, 8 ps hold). Setup is judged at SS (0.63 V, 100 C),
 hold at SS and FF.
 
-Constraints are one SDC for each mode, grouped by clock and interface. Port
-budgets are external delays counted from the mean clock arrival at the port
-registers: 470 ps on the receive and reply streams, 530 ps on the atomic-cache
-port, 590 ps on the host ports, 5 ns on the register port and 2 ns on every
-port in shift mode. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load
-4 fF. The flow leaves ``scan_en`` free, so shift paths get hold repair.
+Constraints are one SDC for each mode, grouped by clock and interface, with
+one body for both grades. Each SDC takes the grade from ``AME_GRADE``
+(``850mhz`` or ``1ghz``) and stops when it is missing or unknown. A sign-off
+level sets it in its mode variables, and the flow reads the constraints at
+1 GHz, the grade that the layout is built at. The grade sets the core clock's
+period, the bound on the resets and the register-port crossings (one core
+period) and the budgets of the core ports, and nothing else. Shift mode runs at
+100 MHz at both grades, so there the grade changes nothing.
+
+Port budgets are external delays counted from the mean clock arrival at the
+port registers. Each core port keeps the same share of the period at both
+grades. The maximum delays are listed below, and the minimum delays are 0 at
+every port at both grades.
+
+===============================  ==========  ==========  ==========
+Ports                            850 MHz     1 GHz       Share
+===============================  ==========  ==========  ==========
+Receive and reply streams        470 ps      400 ps      40%
+Atomic-cache port                530 ps      450 ps      45%
+Host ports                       590 ps      500 ps      50%
+Register port                    5 ns        5 ns        fixed
+Every port in shift mode         2 ns        2 ns        fixed
+===============================  ==========  ==========  ==========
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The flow
+leaves ``scan_en`` free, so shift paths get hold repair.
 
 SLVT is used only where a path needs it and is held to 25% of cells, for the
 NIC's leakage budget. LVT is the base.
@@ -520,10 +631,22 @@ NIC's leakage budget. LVT is the base.
 ====================
 
 The internal budget of a port path is the period less the external delay and
-the setup uncertainty. At 1.176 ns and 35 ps this leaves 671 ps on the receive
-and reply streams, 611 ps on the atomic-cache port and 551 ps on the host ports,
-before the 1.11 cell derate. The register port's 5 ns leaves 4.965 ns of its
-10 ns period.
+the 35 ps setup uncertainty. The budgets are listed below by grade, before the
+1.11 cell derate.
+
+===============================  ==========  ==========
+Ports                            1.176 ns    1.0 ns
+===============================  ==========  ==========
+Receive and reply streams        671 ps      565 ps
+Atomic-cache port                611 ps      515 ps
+Host ports                       551 ps      465 ps
+Register port, 10 ns period      4.965 ns    4.965 ns
+===============================  ==========  ==========
+
+Every 1 GHz budget leaves less time inside the block than the 850 MHz one, and
+the hold budgets are equal, so a layout that meets 1 GHz meets 850 MHz at the
+ports. Register-to-register paths on ``clk`` lose the whole 176 ps between the
+periods.
 
 The core was sized at the RTL freeze as (macro area + cell area) / 0.52 at an
 aspect of 3:2, and the die is that core with a 2.16 um margin, rounded to the
@@ -546,9 +669,11 @@ described in *Redwing-AME dispatch engine: protocol models*.
 -------------------
 
 A run is named by its plusargs. The design's own bench is the one that the
-sign-off command builds from design.json, without binds, and it alone counts
-for mutants at a release. The sign-off extra bench adds the bound checkers and
-covers. ``make bench`` runs every run in Verilator with the binds, and
+sign-off command builds from the level's design file, without binds, and it
+alone counts for mutants at a release. Level ``ame`` reads design.json and
+level ``ame_1ghz`` design_1ghz.json, which differs from it in the core clock
+alone. The sign-off extra bench adds the bound checkers and covers.
+``make bench`` runs every run in Verilator with the binds, and
 ``make bench-four-state`` runs them in four states. The runs are listed below.
 
 =========================  ===========  ==================================================
@@ -626,10 +751,10 @@ edge, and a gated clock in every high phase.
 10.3 Inputs at their external delays
 ------------------------------------
 
-``test=input_delay`` presents every core input at its external delay from
-section 8 (470, 530 and 590 ps after the rising edge). At 1.176 ns the host
-ports' 590 ps lands after the falling edge, so logic that loads on the
-falling edge takes the host's inputs of the previous cycle. The run catches
+``test=input_delay`` presents every core input at its external delay of the
+850 MHz grade from section 8 (470, 530 and 590 ps after the rising edge). At
+1.176 ns the host ports' 590 ps lands after the falling edge, so logic that
+loads on the falling edge takes the host's inputs of the previous cycle. The run catches
 the mutant of sign-off's draw that inverts the clock pin of the gate of the
 host read's response entry 0, which every other run of the own bench passes.
 Sign-off's mutant check (``signoff run --only mutants``) catches 30 of 30
@@ -641,38 +766,59 @@ reach is not exposed by this run.
 10.4 Checks seen failing
 ------------------------
 
-Each check above is seen to fail on a bad copy made by a generator in
-tests/cases/. The targets and their first failing lines are listed below.
+Each check of this section, and each check that release 2.0 adds (sections
+4.4 and 6), is seen to fail on a bad input in tests/cases/, most of them copies
+made by a generator there. The targets and their first failing lines are
+listed below.
 
-=================================  ===============================  ==========================================
-Target                             Bad copy                         Failing line
-=================================  ===============================  ==========================================
-``make reset-x-negative``          reply queue count left out of    ``RESET-X FAIL: 272 unknown macro enable
-                                   reset (``reset_faults.py``)      or gated clock samples``
-``make first-cycle-negative``      request synchronizer cleared by  ``BENCH FAIL table write after the core
-                                   the core reset                   reset: handler 233 written in cycle 4,
-                                   (``reset_faults.py``)            handler 233 expected in cycle 2``
-``make first-cycle-negative``      core drivers a cycle late        ``host read not taken in the first cycle
-                                   (``late_first_access.py``)       after the core reset``
-``make first-cycle-negative``      ``ac_req_ready`` a cycle late    ``bench: cache request or host response
-                                   (``late_first_access.py``)       sink not ready in the first cycle after
-                                                                    the core reset``
-``make first-cycle-negative``      ``reg_req`` a cycle late         ``no register request in the first cycle
-                                   (``late_first_access.py``)       after the register-port reset``
-``make input-delay-negative``      response entry 0 on the falling  ``host argument data ..., expected ...``
-                                   edge (``invert_entry_gate.py``)  in ``test=input_delay`` alone
-``make fetch-negative``            a fetch loads the write-back     ``write request to word ... with tag ...
-                                   buffer (``fetch_faults.py``)     for the fetch of message ...``
-``make fetch-negative``            ``ERR_HANDLER`` counts fetches   ``ERR_HANDLER reads 32 after fetches
-                                   (``fetch_faults.py``)            alone, expected 0``
-``make fetch-negative``            a fetch passes entries that      ``read of word ... offered before the
-                                   hold its word                    response of the fetch of message ...``
-                                   (``fetch_faults.py``)
-=================================  ===============================  ==========================================
+====================================  ==================================  ==========================================
+Target                                Bad input                           Failing line
+====================================  ==================================  ==========================================
+``make reset-x-negative``             reply queue count left out of       ``RESET-X FAIL: 272 unknown macro enable
+                                      reset (``reset_faults.py``)         or gated clock samples``
+``make first-cycle-negative``         request synchronizer cleared by     ``BENCH FAIL table write after the core
+                                      the core reset                      reset: handler 233 written in cycle 4,
+                                      (``reset_faults.py``)               handler 233 expected in cycle 2``
+``make first-cycle-negative``         core drivers a cycle late           ``host read not taken in the first cycle
+                                      (``late_first_access.py``)          after the core reset``
+``make first-cycle-negative``         ``ac_req_ready`` a cycle late       ``bench: cache request or host response
+                                      (``late_first_access.py``)          sink not ready in the first cycle after
+                                                                          the core reset``
+``make first-cycle-negative``         ``reg_req`` a cycle late            ``no register request in the first cycle
+                                      (``late_first_access.py``)          after the register-port reset``
+``make input-delay-negative``         response entry 0 on the falling     ``host argument data ..., expected ...``
+                                      edge (``invert_entry_gate.py``)     in ``test=input_delay`` alone
+``make fetch-negative``               a fetch loads the write-back        ``write request to word ... with tag ...
+                                      buffer (``fetch_faults.py``)        for the fetch of message ...``
+``make fetch-negative``               ``ERR_HANDLER`` counts fetches      ``ERR_HANDLER reads 32 after fetches
+                                      (``fetch_faults.py``)               alone, expected 0``
+``make fetch-negative``               a fetch passes entries that         ``read of word ... offered before the
+                                      hold its word                       response of the fetch of message ...``
+                                      (``fetch_faults.py``)
+``make check-abstract-fails``         ``rx_tdata[0]`` moved one M6        ``FAIL pin rx_tdata[0]: port 1 lost M6
+                                      pitch (``move_pin.py``)             RECT 0 71.296 0.069 71.328; port 1
+                                                                          gained M6 RECT 0 71.36 0.069 71.392``
+``make check-abstract-fails``         ``rx_tdata[0]`` and                 ``FAIL pin order: 2 pins out of place,
+                                      ``rx_tdata[100]`` swapped in order  first at position 939: rx_tdata[100]
+                                      (``move_pin.py``)                   where the reference has rx_tdata[0]``
+``make equiv-release13-fails``        entry 3 accepts a response          the equivalence tool ends in a difference
+                                      whether pending or not              (exit 1)
+                                      (``accept_ignores_pending.py``)
+``python3 scripts/grade_classes.py``  endpoint list with one line cut     ``FAIL grade_classes: ...:9: cannot
+                                      short                               parse line: 'fail endpoint=...'``
+                                      (``grade_classes_cut_line.txt``)
+====================================  ==================================  ==========================================
 
 ``make fetch-negative`` runs ``test=fetch`` in the files of the own bench,
 without binds, on each bad copy of the RTL and on the RTL itself, which must
 pass. It builds the bench four times and runs in ``make signoff``.
+
+``make check-abstract-fails`` makes both copies from release 1.3's abstract
+and passes only when the check fails on each and names its fault. The class
+script, which groups the failing endpoints of a timing session by start and
+end group (*Run 16: release 1.3's layout timed at 1 GHz*, section 1), is run
+on the cut list as ``python3 scripts/grade_classes.py
+tests/cases/grade_classes_cut_line.txt`` and stops with exit 1.
 
 11. Atomic fetch
 ================
