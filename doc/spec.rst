@@ -336,10 +336,9 @@ mode.
 
 The clock tree hangs each gate on the register tree above the nearest leaf of
 ungated registers, places it halfway between that tap and the macro's clock
-pin, and drives the pin through a BUFx16f placed beside it. The gates of the
-descriptor table, the reply queue and argument banks 0 to 3 hang five buffer
-levels above the leaf, and those of argument banks 4 to 7 three levels. A net
-drives at most two macro gates, and a further gate hangs one level lower,
+pin, and drives the pin through a BUFx16f placed beside it. Each gate hangs
+five buffer levels above the leaf. A net drives at most two macro gates, and a
+further gate hangs one level lower,
 since seven gates on one net left its far pins at 51.2 ps of clock slew in
 the coupled timing check on the first 1 GHz layout. The
 gate, the pin buffer and their wires take the place of part of those levels,
@@ -362,10 +361,17 @@ Argument banks 4 to 7 stand furthest from the bank control, about 145 um for
 bank 7, and their enables lost the lead at 1 GHz. In run 16, which timed
 release 1.3's layout at 1 GHz, bank 7's enable missed setup by 125.4 ps with
 its gate clocked 207.8 ps ahead of the launching register (*Run 16: release
-1.3's layout timed at 1 GHz*, section 3.1). Their gates therefore hang three
-levels above the leaf instead of five, which gives their enables back about two
-buffer levels of lead. Their macro inputs lose the same time for hold, and
-hold repair pads those inputs instead.
+1.3's layout timed at 1 GHz*, section 3.1), on a path of 28 cells. The plan
+hung those four gates three levels above the leaf. The flow's rule for it
+named the banks by a pattern that matched no instance, since the database
+writes the brackets of a generate index with a backslash, so it changed
+nothing and was taken out. By the share of a net, the gates of banks 0, 1, 6
+and 7 hang five levels above their leaf on the 1 GHz layout, those of banks 2
+and 3, the descriptor table and the reply queue four, and those of banks 4
+and 5 three. Bank 7's enable meets setup at 1 GHz with 46.9 ps to
+spare and a lead of 207.0 ps, on a path of 21 cells, 17 of them SLVT, into
+an SLVT gate cell (run 19's layout, timed as run 16 times it). The lead was
+kept, and the 1 GHz implementation shortened the path instead.
 
 The tables below are the history of release 1.2 at 850 MHz, with every gate
 five levels above the leaf. The setup slack of the enable at each gate and of
@@ -476,7 +482,7 @@ switching, trunks with 40 to 90 um of M7 broke the clock slew limit. Trunks
 keep minimum spacing on M5 as on M6, because the trees of the scoreboard's 32
 entry clock gates start from one spot and need the tracks there. With double
 spacing on M6, 29 trunk nets fell to M4 at 850 MHz. With double spacing on M5
-alone, the denser 1 GHz placement left 64 trunk nets of the gated trees on M4
+alone, the denser 1 GHz placement left 63 trunk nets of the gated trees on M4
 after the ECO's three rounds, and with minimum spacing none was left after the
 first route. On M7 the rule asks for 96 nm of spacing. A wire midway between
 two reserved tracks has 64 nm on either side, so a trunk wire that keeps the
