@@ -198,6 +198,16 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows (each level)
      - 10,160 / 10,161
      - :doc:`run13_eco1`
+   * - 18
+     - 0a41f4b to 11633de
+     - final, with sign-off trials
+     - +20.5
+     - 0
+     - +6.1
+     - 0
+     - n/a in the flow, see run 19
+     - n/a
+     - :doc:`run18_closure`
 
 The M7 jog on a clock trunk in the first build of release 1.1 (commit 57d0882)
 and the route stage rerun on a copy of its clock tree are recorded in
