@@ -6,112 +6,144 @@ Redwing-AME dispatch engine: integration notes
 ========
 
 ``ame`` is a flat hard block of 218.7 x 145.8 um (3:2, long side horizontal) on
-ASAP7, with ten fake RAM macros inside it, timed at 850 MHz (``clk``, 1.176 ns)
-under the long-life grade of the specification (section 8). It is released as
-version 1.3 from commit ed83316 (run 15, the release run, with the record
-of run 14). Release 1.3 (ECO 1) makes atomic operation 14 a fetch
-(interface, section 3.5). Release 1.2 is commit c04579f (run 12, with the
-record of run 11). Figures below come from release 1.2's runs unless a
-release 1.3 run is named; the release notes, section 2, set release 1.3's
-figures beside them. For the chip release 1.3 changes no pin, no pin
-place and no abstract shape: its LEF and scan chain description are equal to
-release 1.2's. Its Liberty views and hand-off SDCs are new: the three added
-gates change the timing model, and the SDCs' reference arrivals of ``clk``
-move by 0.1 ps in functional mode and up to 1.5 ps in shift mode. Release
-1.3's views are in release/, release 1.2's in release/1.2/. Figures that depend on the fake RAMs'
+ASAP7, with ten fake RAM macros inside it, under the long-life grade of the
+specification (*Redwing-AME dispatch engine: specification*, section 8). One
+layout serves two speed grades, 850 MHz (``clk``, 1.176 ns) and 1 GHz
+(1.0 ns), and it is built at 1 GHz. It is released as version 2.0 from
+the commit that holds run 19's record, once its release run is made,
+with a sign-off level for each grade, ``ame`` at 850 MHz and ``ame_1ghz`` at
+1 GHz.
+Figures below come from run 19 unless another run is named, and the release
+notes (*Redwing-AME dispatch engine: release notes*, section 2) set them
+beside release 1.3's.
+
+For the chip release 2.0 has the pins, the outline and the function of
+release 1.3. Every pin keeps its place, layer and shape, and ``make
+check-abstract`` holds the built abstract to release 1.3's outline, pins,
+pin order and obstruction layers (specification, section 6), so the 1 GHz
+part drops into the chip in the place of the 850 MHz part. The RTL is
+proved equal to release 1.3's by ``make equiv-release13`` (exit 0 at commit
+0a41f4b, specification, section 4.4). The layout inside the block is new,
+so the GDS, the netlist, the parasitics, the Liberty views, the hand-off
+SDCs and the scan chain description are new too. The abstract's
+obstruction shapes are not compared.
+
+Release 1.3 is commit ed83316 (run 15, with the record of run 14). It is
+reproduced by checking that commit out and running its own make targets,
+and the rebuilt views are checked against the hashes of its manifest and
+the figures against run 15's record. A new sign-off run of it needs the
+lock of its own time, because its lock check fails against release 2.0's
+lock. Release 1.2 is commit c04579f (run 12, with the record of run 11).
+Release 2.0's views are in release/, release 1.3's in release/1.3/ and
+release 1.2's in release/1.2/. Figures that depend on the fake RAMs'
 typical-only timing views are estimates.
 
 2. Views
 ========
 
 The views are built by ``make handoff`` into build/handoff/. Those that fit a
-repository are committed in release/ (release/1.2/ for release 1.2), whose manifest (manifest.txt,
-written by ``make release``) gives each view's size, SHA-256 and the target
-that builds it. The GDS, the netlist and the parasitics stay build products,
-and the manifest holds their hashes. Sign-off proves every committed view
+repository are committed in release/ (release/1.3/ and release/1.2/ for the
+earlier releases), whose manifest (manifest.txt, written by ``make release``)
+gives each view's size, SHA-256 and the target that builds it. The GDS, the
+netlist and the parasitics stay build products, and the manifest holds their
+hashes. Sign-off proves every committed view
 equal to the one that it has just built. The views are listed below.
 
-=======================  =============  ===================================================
-View                     In release/    Content
-=======================  =============  ===================================================
-``ame.lef``              yes            abstract: outline, pins, obstructions (section 5)
-``ame_ss.lib``           yes            timing model at SS (0.63 V, 100 C) with the grade
-``ame_ff.lib``           yes            timing model at FF, for hold
-``ame_func.sdc``         yes            functional mode, standing alone (section 8)
-``ame_shift.sdc``        yes            scan shift mode, standing alone
-``grade.tcl``            yes            the long-life grade, sourced after the clocks
-``ame_func_ff.sdc``      yes            functional mode with the FF numbers, for hold
-``ame_shift_ff.sdc``     yes            scan shift mode with the FF numbers, for hold
-``ame_scan_chains.txt``  yes            scan chains: ports, clock, length, order, polarity
-``ame.gds``              hash only      layout, with the kit's cells and the RAMs' abstracts
-``ame.v``                hash only      gate netlist with scan and the clock tree
-``ame.spef``             hash only      parasitics of the routed block alone
-``ame_ss.spef``          hash only      with a chip wire on every reserved M7 track,
-                                        its coupling doubled (SS, setup)
-``ame_ff.spef``          hash only      with that coupling left out (FF, hold)
-=======================  =============  ===================================================
+=============================  =============  ===================================================
+View                           In release/    Content
+=============================  =============  ===================================================
+``ame.lef``                    yes            abstract: outline, pins, obstructions (section 5)
+``ame_ss.lib``                 yes            timing model at SS (0.63 V, 100 C) with the grade,
+                                              both speed grades
+``ame_ff.lib``                 yes            timing model at FF, for hold, both speed grades
+``ame_func_850mhz.sdc``        yes            functional mode at 850 MHz, standing alone
+                                              (section 8)
+``ame_func_850mhz_ff.sdc``     yes            the same with the FF numbers, for hold
+``ame_func_1ghz.sdc``          yes            functional mode at 1 GHz, standing alone
+``ame_func_1ghz_ff.sdc``       yes            the same with the FF numbers, for hold
+``ame_shift_850mhz.sdc``       yes            scan shift mode, for the 850 MHz part
+``ame_shift_850mhz_ff.sdc``    yes            the same with the FF numbers, for hold
+``ame_shift_1ghz.sdc``         yes            scan shift mode, for the 1 GHz part
+``ame_shift_1ghz_ff.sdc``      yes            the same with the FF numbers, for hold
+``grade.tcl``                  yes            the long-life grade, sourced after the clocks
+``ame_scan_chains.txt``        yes            scan chains: ports, clock, length, order, polarity
+``ame.gds``                    hash only      layout, with the kit's cells and the RAMs' abstracts
+``ame.v``                      hash only      gate netlist with scan and the clock tree
+``ame.spef``                   hash only      parasitics of the routed block alone
+``ame_ss.spef``                hash only      with a chip wire on every reserved M7 track,
+                                              its coupling doubled (SS, setup)
+``ame_ff.spef``                hash only      with that coupling left out (FF, hold)
+=============================  =============  ===================================================
 
 Each Liberty model is written in a session that holds its corner alone, from
 constraints without the driving-cell lines, so the FF model carries the fast
 clock-to-output and hides no hold miss at the chip. Both models are timed on
-the parasitics with the chip's bus wires in place (section 5).
+the parasitics with the chip's bus wires in place (section 5). One set of
+models serves both speed grades, because the grade's derates are the same
+at both and a model holds no clock period. The chip times it against the
+period of its own grade.
 
 3. Pins
 =======
 
 Every signal pin sits on the edge that faces its neighbour, on M5 (north and
-south edges) or M6 (west and east edges). Budgets are external delays at SS,
-counted from the mean clock arrival at the block's port registers (section 8).
-The pins are listed below by interface.
+south edges) or M6 (west and east edges), at the place, layer and shape of
+release 1.3. Budgets are external delays at SS, counted from the mean clock
+arrival at the block's port registers (section 8). Each core port keeps the
+same share of the period at both speed grades, and the minimum delays are 0
+at both. The pins are listed below by interface with the budgets of each
+grade.
 
-==========================  =====  =====  =====  =====  ======================
-Pins                        Dir    Width  Edge   Layer  Budget
-==========================  =====  =====  =====  =====  ======================
-``rx_tvalid``               in     1      west   M6     470 ps, ``clk``
-``rx_tready``               out    1      west   M6     470 ps, ``clk``
-``rx_tdata``                in     256    west   M6     470 ps, ``clk``
-``rx_tlast``                in     1      west   M6     470 ps, ``clk``
-``reply_tvalid``            out    1      east   M6     470 ps, ``clk``
-``reply_tready``            in     1      east   M6     470 ps, ``clk``
-``reply_tdata``             out    256    east   M6     470 ps, ``clk``
-``ac_req_valid``            out    1      north  M5     530 ps, ``clk``
-``ac_req_ready``            in     1      north  M5     530 ps, ``clk``
-``ac_req_write``            out    1      north  M5     530 ps, ``clk``
-``ac_req_addr``             out    49     north  M5     530 ps, ``clk``
-``ac_req_data``             out    64     north  M5     530 ps, ``clk``
-``ac_req_tag``              out    5      north  M5     530 ps, ``clk``
-``ac_rsp_valid``            in     1      north  M5     530 ps, ``clk``
-``ac_rsp_ready``            out    1      north  M5     530 ps, ``clk``
-``ac_rsp_data``             in     64     north  M5     530 ps, ``clk``
-``ac_rsp_tag``              in     5      north  M5     530 ps, ``clk``
-``host_ntf_valid``          out    1      north  M5     590 ps, ``clk``
-``host_ntf_ready``          in     1      north  M5     590 ps, ``clk``
-``host_ntf_data``           out    128    north  M5     590 ps, ``clk``
-``host_arg_req_valid``      in     1      north  M5     590 ps, ``clk``
-``host_arg_req_ready``      out    1      north  M5     590 ps, ``clk``
-``host_arg_req_slot``       in     8      north  M5     590 ps, ``clk``
-``host_arg_req_half``       in     1      north  M5     590 ps, ``clk``
-``host_arg_req_release``    in     1      north  M5     590 ps, ``clk``
-``host_arg_rsp_valid``      out    1      north  M5     590 ps, ``clk``
-``host_arg_rsp_ready``      in     1      north  M5     590 ps, ``clk``
-``host_arg_rsp_data``       out    256    north  M5     590 ps, ``clk``
-``host_arg_rsp_error``      out    1      north  M5     590 ps, ``clk``
-``reg_req``                 in     1      south  M5     5 ns, ``reg_clk``
-``reg_ack``                 out    1      south  M5     5 ns, ``reg_clk``
-``reg_we``                  in     1      south  M5     5 ns, ``reg_clk``
-``reg_addr``                in     16     south  M5     5 ns, ``reg_clk``
-``reg_wdata``               in     32     south  M5     5 ns, ``reg_clk``
-``reg_rdata``               out    32     south  M5     5 ns, ``reg_clk``
-``clk``                     in     1      south  M5     clock, 1.176 ns
-``reg_clk``                 in     1      south  M5     clock, 10 ns
-``rst_n``                   in     1      south  M5     1.176 ns to the synchronizer
-``reg_rst_n``               in     1      south  M5     1.176 ns to the synchronizer
-``test_mode``               in     1      south  M5     static (case analysis)
-``scan_en``                 in     1      south  M5     static in each mode
-``scan_in``                 in     17     south  M5     2 ns in shift mode
-``scan_out``                out    17     south  M5     2 ns in shift mode
-``VDD``, ``VSS``            inout  10+10  top    M9     supply (section 6)
-==========================  =====  =====  =====  =====  ======================
+==========================  =====  =====  =====  =====  ======================  ======================
+Pins                        Dir    Width  Edge   Layer  Budget, 850 MHz         Budget, 1 GHz
+==========================  =====  =====  =====  =====  ======================  ======================
+``rx_tvalid``               in     1      west   M6     470 ps                  400 ps
+``rx_tready``               out    1      west   M6     470 ps                  400 ps
+``rx_tdata``                in     256    west   M6     470 ps                  400 ps
+``rx_tlast``                in     1      west   M6     470 ps                  400 ps
+``reply_tvalid``            out    1      east   M6     470 ps                  400 ps
+``reply_tready``            in     1      east   M6     470 ps                  400 ps
+``reply_tdata``             out    256    east   M6     470 ps                  400 ps
+``ac_req_valid``            out    1      north  M5     530 ps                  450 ps
+``ac_req_ready``            in     1      north  M5     530 ps                  450 ps
+``ac_req_write``            out    1      north  M5     530 ps                  450 ps
+``ac_req_addr``             out    49     north  M5     530 ps                  450 ps
+``ac_req_data``             out    64     north  M5     530 ps                  450 ps
+``ac_req_tag``              out    5      north  M5     530 ps                  450 ps
+``ac_rsp_valid``            in     1      north  M5     530 ps                  450 ps
+``ac_rsp_ready``            out    1      north  M5     530 ps                  450 ps
+``ac_rsp_data``             in     64     north  M5     530 ps                  450 ps
+``ac_rsp_tag``              in     5      north  M5     530 ps                  450 ps
+``host_ntf_valid``          out    1      north  M5     590 ps                  500 ps
+``host_ntf_ready``          in     1      north  M5     590 ps                  500 ps
+``host_ntf_data``           out    128    north  M5     590 ps                  500 ps
+``host_arg_req_valid``      in     1      north  M5     590 ps                  500 ps
+``host_arg_req_ready``      out    1      north  M5     590 ps                  500 ps
+``host_arg_req_slot``       in     8      north  M5     590 ps                  500 ps
+``host_arg_req_half``       in     1      north  M5     590 ps                  500 ps
+``host_arg_req_release``    in     1      north  M5     590 ps                  500 ps
+``host_arg_rsp_valid``      out    1      north  M5     590 ps                  500 ps
+``host_arg_rsp_ready``      in     1      north  M5     590 ps                  500 ps
+``host_arg_rsp_data``       out    256    north  M5     590 ps                  500 ps
+``host_arg_rsp_error``      out    1      north  M5     590 ps                  500 ps
+``reg_req``                 in     1      south  M5     5 ns, ``reg_clk``       5 ns, ``reg_clk``
+``reg_ack``                 out    1      south  M5     5 ns, ``reg_clk``       5 ns, ``reg_clk``
+``reg_we``                  in     1      south  M5     5 ns, ``reg_clk``       5 ns, ``reg_clk``
+``reg_addr``                in     16     south  M5     5 ns, ``reg_clk``       5 ns, ``reg_clk``
+``reg_wdata``               in     32     south  M5     5 ns, ``reg_clk``       5 ns, ``reg_clk``
+``reg_rdata``               out    32     south  M5     5 ns, ``reg_clk``       5 ns, ``reg_clk``
+``clk``                     in     1      south  M5     clock, 1.176 ns         clock, 1.0 ns
+``reg_clk``                 in     1      south  M5     clock, 10 ns            clock, 10 ns
+``rst_n``                   in     1      south  M5     one period to the       one period to the
+                                                        synchronizer            synchronizer
+``reg_rst_n``               in     1      south  M5     one period to the       one period to the
+                                                        synchronizer            synchronizer
+``test_mode``               in     1      south  M5     static (case analysis)  static
+``scan_en``                 in     1      south  M5     static in each mode     static in each mode
+``scan_in``                 in     17     south  M5     2 ns in shift mode      2 ns in shift mode
+``scan_out``                out    17     south  M5     2 ns in shift mode      2 ns in shift mode
+``VDD``, ``VSS``            inout  10+10  top    M9     supply (section 6)      supply
+==========================  =====  =====  =====  =====  ======================  ======================
 
 Inputs are timed as driven by ``BUFx4_ASAP7_75t_R`` and outputs as loaded by
 4 fF. In functional mode ``scan_in`` and ``scan_out`` keep only their hold
@@ -123,17 +155,18 @@ are defined in the interface specification.
 
 ``clk`` enters at the south edge and is carried on M5 and M6 to the root at
 the die centre. Its mean insertion delay to the port registers is
-279.5 ps at SS and 165.4 ps at FF, and the hand-off SDCs' reference register
-is reached 244.4 ps early and 314.7 ps late at SS (SDC headers, run 11).
-``reg_clk`` (100 MHz) is asynchronous to ``clk``, and the register port
+278.3 ps at SS and 166.9 ps at FF, and the
+hand-off SDCs' reference register is reached 242.9 ps early and
+313.6 ps late at SS (SDC headers, run 19). ``reg_clk`` (100 MHz)
+is asynchronous to ``clk`` at both speed grades, and the register port
 crosses by a four-phase handshake of two synchronized levels. Both clocks
 shift the scan chains at 100 MHz in shift mode.
 
 ``rst_n`` resets the core domain and must be shared with every neighbour in
 that domain. ``reg_rst_n`` resets the register port alone. Each enters a
-two-stage synchronizer in its own domain, bounded to one core period from the
-pin. What each reset does to traffic and to a register access in flight is
-defined in the interface specification (section 6).
+two-stage synchronizer in its own domain, bounded to one core period of the
+grade from the pin. What each reset does to traffic and to a register access
+in flight is defined in the interface specification (section 6).
 
 5. Reserved M7 tracks and the abstract
 ======================================
@@ -155,9 +188,11 @@ to the reserved tracks.
 
 The block was repaired against an extraction with a wire on every reserved
 track, its coupling doubled at SS and dropped at FF. The project's coupled
-timing check (``make coupled-timing``) passes setup, hold and slew with those
-wires grounded and switching (switching, run 11: setup +13.8 ps, hold +5.2 ps, data slew 95.5 ps, clock slew 43.3 ps). The chip's sign-off must still
-extract the block with its real buses in place.
+timing check (``make coupled-timing``) times the block at 1 GHz with those
+wires grounded and switching (switching, run 19: setup
++11.6 ps, hold +5.8 ps, data slew
+94.9 ps, clock slew 46.5 ps). The
+chip's sign-off must still extract the block with its real buses in place.
 
 6. Power
 ========
@@ -171,15 +206,25 @@ y = 4.16 um + k x 21.6 um and ``VSS`` at y = 7.36 um + k x 21.6 um (k = 0 to 6),
 and the block's M7 straps are one wire wide on its own tracks, a pair every
 5.376 um, inside the M7 obstructions.
 
-The static drop inside the block is 1.33% on VDD and 0.94% on VSS of the
-supply (9.3 and 6.6 mV at TT, sign-off, run 11) against 3% for each rail,
-with ideal sources on the M9 pins and each SRAM taken at its Liberty power
-plus the specification's 2.9 mW, 3.03 to 3.92 mW. Drops at the block and the
-chip add, so the chip's grid and bumps may take at most 1.67% at the block's
-M9 pins for the 3% to hold at the cells. On the workload at TT the block
-draws 18.1 mW of Liberty power, 6.3 mW of it in the ten SRAMs, and sign-off's
-figure with the SRAMs' allowance is 47.1 mW (run 11). Both are estimates,
-since the SRAM views are typical only.
+The static drop inside the block, against 3% for each rail, is listed below
+from sign-off in run 19, with ideal sources on the M9 pins and each SRAM
+taken at its Liberty power plus the specification's allowance of its grade
+(2.9 mW at 850 MHz, 3.4 mW at 1 GHz). Sign-off's power figure on the
+workload at TT, with the SRAMs' allowance, is listed beside it.
+
+==========================  =========================  =========================
+Figure                      850 MHz                    1 GHz
+==========================  =========================  =========================
+Static drop, VDD            1.29%       1.49%
+Static drop, VSS            0.94%       1.09%
+Power, sign-off figure      47.0 mW          54.4 mW
+Power goal                  48.0 mW                    56.4 mW
+==========================  =========================  =========================
+
+Drops at the block and the chip add, so the chip's grid and bumps may take
+at most 3% less the block's drop of the same grade at the block's M9 pins
+for the 3% to hold at the cells. The power figures are estimates, since the
+SRAM views are typical only.
 
 7. Test
 =======
@@ -190,13 +235,15 @@ each from ``scan_in[i]`` to ``scan_out[i]``. The chains shift with
 edge. Clock gates pass the clock while ``scan_en`` is high. The chains are
 ordered by clock leaf after the tree is built, each time on to the leaf that
 shares the deepest branch of the tree, keeping each chain's first and last
-flip-flop. Their lengths are 1,004 flip-flops in chains 0 to 5, 1,003 in chains 6 to 15 and 87 in chain 16.
+flip-flop. Their lengths are given in ``ame_scan_chains.txt``.
 
 ``ame_scan_chains.txt`` describes each chain for test insertion and pattern
 generation: its ports, clock, length and output polarity, and its flip-flops
 in shift order, each with the polarity of the bit that it holds. ASAP7's scan
 flip-flop has only an inverting output, and inverters stand between some
-flip-flops, so chains 0 to 5 shift true and chains 6 to 16 shift inverted. The scan shift check (``make scan-shift``) reads
+flip-flops, so a chain may shift true or inverted, as the description gives
+it for each chain. The layout of release 2.0 is new, so the description is
+too. The scan shift check (``make scan-shift``) reads
 the description and simulates a shift through every chain of the netlist, and
 fails where a flip-flop's place or polarity differs from it.
 
@@ -206,24 +253,32 @@ fails where a flip-flop's place or polarity differs from it.
 The hand-off constraints stand alone: each names only ports, cells of the
 netlist and ``grade.tcl``, which it sources from its own folder. They are
 generated from the project's constraints by ``make handoff``, which writes
-every port budget as a number. The budgets of section 3 are external delays
+every port budget and the period of the speed grade as numbers. There are
+two files for each mode and grade, ``ame_{func,shift}_{850mhz,1ghz}.sdc``
+with the SS arrivals, for setup, and ``ame_{func,shift}_{850mhz,1ghz}_ff.sdc``
+with the FF arrivals, for hold at FF. Each names its grade on a line of its
+own in its header. The functional files of 1 GHz carry the 1.0 ns period
+and the budgets of 400, 450 and 500 ps. Shift mode runs at 100 MHz at both
+grades (specification, section 8). The budgets of section 3 are external delays
 counted from the clock arrival at a reference register, the port register
 nearest the mean insertion delay of its clock. A maximum delay counts from that
 register's late arrival and a minimum delay from its early one, as the timer
 does with a reference pin, so inputs add the arrival to their budget and
-outputs take it off. ``ame_func.sdc`` and ``ame_shift.sdc`` carry the SS
-arrivals, for setup, and ``ame_func_ff.sdc`` and ``ame_shift_ff.sdc`` the FF
-arrivals, for hold at FF. Each file lists the arrivals of both corners in its
-header. The reference arrivals of ``clk`` in functional mode are 314.7 ps late and 244.4 ps early at SS, and 185.1 and 145.7 ps at FF (run 11).
-``make check-handoff-sdc`` times the block with each hand-off file at its
-corner and with the project's constraints, and requires the same worst slacks
-within a picosecond.
+outputs take it off. Each file lists the arrivals of both corners in its
+header. The reference arrivals of ``clk`` in functional mode are
+313.6 ps late and 242.9 ps early at SS, and
+186.8 ps and 147.1 ps at FF (run 19).
+``make check-handoff-sdc`` times the block with each of the eight hand-off
+files at its corner and grade and with the project's constraints, and
+requires the same worst slacks within a picosecond.
 
 The grade (``grade.tcl``) must be applied in the chip's own timing sessions, so
-that the block's derates hold at the chip level too. It sets one late clock
-derate of 1.15, so setup pays the 4% hold term on the launch clock and hold
-pays the 6% setup aging on the capture clock (specification, section 8). The
-hold repair for this is in the layout: 1,900 of its 54,689 placed cells are hold cells.
+that the block's derates hold at the chip level too. It is one script for
+both speed grades, since the derates are the same at both. It sets one late
+clock derate of 1.15, so setup pays the 4% hold term on the launch clock and
+hold pays the 6% setup aging on the capture clock (specification, section
+8). The hold repair for this is in the layout: 2,191 of its
+55,195 placed cells are hold cells.
 
 9. Limits of the sign-off
 =========================
@@ -242,15 +297,24 @@ limits of that sign-off that the chip team must carry are listed below.
   seven draws covered 194 of the 330 windows (record of runs 5 and 6,
   section 4); release 1.1's layouts were judged by the draws of runs 8 to 10, and release
   1.2's by those of runs 11 and 12, and release 1.3's by those of runs 13
-  to 15 only. Markers in the rule classes that stock blocks also break are not
+  to 15. Release 2.0's layout is judged by the draws of runs 19 and 20
+  only. Markers in the rule classes that stock blocks also break are not
   judged.
-* Hold inside the block is met with +4.2 ps at FF on the block alone
-  (sign-off, runs 11 and 15). Flat timing of a chip can read hold inside a
+* Hold inside the block is met with +4.4 ps at FF on the block
+  alone (sign-off, run 19). Flat timing of a chip can read hold inside a
   hard block a few picoseconds worse than the block's own timing, from the
   clock that the chip brings to the port and the chip's wires over the
-  block; the block keeps no margin for that beyond those 4.2 ps, and no
-  chip-level timing of it was made here. Time the block flat at FF, with
-  ``ame.v`` and ``ame_ff.spef``, in the chip's hold sign-off.
+  block. The block keeps no margin for that beyond those
+  +4.4 ps, and no chip-level timing of it was made here. Time the
+  block flat at FF, with ``ame.v`` and ``ame_ff.spef``, in the chip's hold
+  sign-off. On the layouts of run 18 the router's extraction, OpenROAD's
+  and sign-off's read hold at FF about 1 ps apart.
+* Level ``ame_1ghz`` is not signed off. The locked testbench's run
+  ``test=errors`` runs out of its own stimulus at 1.0 ns before the
+  register port's descriptor write, and it stands in tb/pending with the
+  coverage and mutant runs that stop on it. The same run passed at
+  1.176 ns in run 18's trial of level ``ame``, which measures coverage and
+  mutants on the same RTL and bench.
 * The coupled timing check uses a fixed Miller factor (2 at SS, 0 at FF) on
   every coupled net alike, and no noise analysis was made.
 * Power and drop take the RAMs' power from Liberty and the specification's
@@ -258,5 +322,7 @@ limits of that sign-off that the chip team must carry are listed below.
   power is left out.
 * The round trip of the requirements is counted as the scoreboard's occupancy,
   the cache latency plus two cycles. At a cache latency of 62 cycles, 32
-  entries give one atomic every 2.000 cycles; at a true 64-cycle latency,
-  one every 2.062 cycles (workload run of the bench in sign-off).
+  entries give one atomic every 2.000 cycles; at a true
+  64-cycle latency, one every 2.062 cycles
+  (workload run of the bench in sign-off, level ``ame``). Rates are stated
+  in cycles, the same at both speed grades (specification, section 1).

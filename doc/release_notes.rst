@@ -2,7 +2,147 @@
 Redwing-AME dispatch engine: release notes
 ==========================================================
 
-1. Release 1.3
+1. Release 2.0
+==============
+
+Release 2.0 of ``ame`` is the 1 GHz grade. One layout, built at 1 GHz,
+serves both speed grades. Level ``ame`` signs it off at 850 MHz (1.176 ns)
+and level ``ame_1ghz`` at 1 GHz (1.0 ns), both under the ten-year long-life
+grade (*Redwing-AME dispatch engine: specification*, sections 1 and 8). The
+pins, the outline, the abstract's pins and layers and the function are
+those of release 1.3, so the 1 GHz part drops into a chip in the place of
+the 850 MHz part. The layout inside the block is new.
+
+Its record run, run 19, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder in a clean clone of
+commit a26f206, built the one layout and gave SIGNOFF PASS at
+level ``ame`` with 29 checks passed and
+SIGNOFF OPEN at level ``ame_1ghz`` with 25, and
+wrote the record of both levels. The own checks gave a pass on every one of them (backend checks, trunk guard, abstract check and its bad inputs, coupled timing, hand-off SDC check, reset run, depth-24 bench, fetch negatives).
+Its release run, ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder in a clean clone of the commit that holds run 19's record, is still to be made. The builds that
+decided the layout's fixes are run 18 (*Run 18: closing the 1 GHz layout*).
+
+Only SIGNOFF PASS counts as signed off. While ``test=errors`` fails at
+level ``ame_1ghz`` (section 4), that level's verdict can be SIGNOFF OPEN at
+best, so the 1 GHz grade of release 2.0 is not signed off.
+
+Release 1.3 stays commit ed83316. It is reproduced by checking that commit
+out and running its own make targets, and the rebuilt views are checked
+against the hashes of its manifest and the figures against run 15's record.
+A new sign-off run of release 1.3 needs the lock of its own time, because
+at ed83316 the sign-off command's lock check compares with release 2.0's
+lock and fails at both levels (*Redwing-AME dispatch engine: design review*,
+row F2). Its views stay in release/1.3/, beside release 1.2's in
+release/1.2/.
+
+2. Figures of release 2.0
+=========================
+
+The figures of both levels of release 2.0 (run 19) are listed below against
+release 1.3 (run 14, repeated by run 15). A figure of release 1.3 marked
+1.2 is release 1.2's (run 11) on the layout that ECO 1 kept. The layout
+figures are one for both levels. Power and every path through the fake RAMs
+are estimates.
+
+==============================  ========================  ==============  =================  ==================
+Figure                          Limit or goal             Release 1.3     2.0, 850 MHz       2.0, 1 GHz
+==============================  ========================  ==============  =================  ==================
+Setup slack, SS, func           met at 1.176 / 1.0 ns     +25.3 ps        +107.4 ps          +21.4 ps
+Hold slack, FF                  met                       +4.2 ps         +4.4 ps            +4.4 ps
+Power, sign-off figure, TT      at most 48.0 / 56.4 mW    47.1 mW         47.0 mW            54.4 mW
+Static drop, VDD                3%                        1.33%           1.29%              1.49%
+Static drop, VSS                3%                        0.94%           0.94%              1.09%
+Host handlers, two beats        one every 2 cycles        2.000           2.000              2.000
+Atomics, latency 62             one every 2 cycles        2.000           2.000              2.000
+Fetches, latency 62             one every 2 cycles        2.000           2.000              2.000
+Dispatch latency                at most 6 cycles          4 (1.2)         4                  4
+Mutants, own bench              bars of the command       100%            100%               stops (section 4)
+Placed cells                    at most 55,000            54,686 (1.2)    55,195 (missed)    55,195 (missed)
+Hold cells                      at most 3,500             1,896 (1.2)     2,191              2,191
+SLVT share                      at most 25%               5.3% (1.2)      9.5%               9.5%
+Die area                        at most 31,887 um2        31,886 um2      31,886 um2         31,886 um2
+==============================  ========================  ==============  =================  ==================
+
+The placed cells and hold cells stand against release 1.1's own targets,
+which were set at 850 MHz. The placed cells miss theirs by 195 (0.4%): the
+1 GHz repair and the SLVT gate cells added buffers and resized cells, and
+the target was kept and is listed as missed (section 4).
+
+3. Changes in release 2.0
+=========================
+
+* The 1 GHz grade is built on one layout. Each mode's constraints take the
+  speed grade from ``AME_GRADE`` and stop without one. The grade sets the
+  core period, the bound of the resets and the register-port crossings (one
+  core period) and the core port budgets (400, 450 and 500 ps at 1 GHz
+  against 470, 530 and 590 ps), and nothing else. The layout is built at
+  1 GHz, and both levels sign off that layout (specification, sections 8
+  and 9). The power goal is 56.4 mW at 1 GHz, with each SRAM taken at
+  3.53 mW or more (specification, section 7).
+* ECO 1 is folded into the source. Operation 14 is the fetch in the RTL,
+  the testbench and the model themselves, and the ECO's patches, script and
+  sign-off level are gone. Both levels run ``test=fetch`` in the design's
+  own bench, with the second random seed in the extra bench, and ``make
+  fetch-negative`` shows each fetch check failing on its bad copy of the
+  RTL (specification, sections 10.1 and 10.4).
+* The scoreboard accepts a response by each entry's own tag decode and
+  pending bit, and takes the release one-hot from the entries' accepts,
+  without the 32:1 select by the tag. No register or cycle changes, and
+  ``make equiv-release13`` proved the RTL equal to release 1.3's (exit 0 at
+  commit 0a41f4b, specification, section 4.4).
+* The clock tree changed in four ways (specification, sections 5.1 and 7;
+  run 18). A clock gate whose enable keeps less than 40 ps of setup at SS
+  after the tree takes the SLVT cell of its size. The gates of argument
+  banks 4 to 7 were meant to hang lower, but the rule matched no instance
+  and was taken out; a net drives at most two macro gates, and a gate's
+  registers are grouped where they lie more than 20 um apart, each
+  group with copies of its own. Trunks keep minimum spacing on M5 as on M6.
+  The ECO also repairs hold to a margin of 6 ps instead of 5.
+* The floorplan reads release 1.3's abstract and writes every signal pin
+  into the layout at its place, layer and shape there. ``make
+  check-abstract`` compares the built abstract with release 1.3's
+  (specification, section 6).
+* The hand-off holds constraints for each mode, speed grade and corner,
+  eight files in all, and one set of Liberty views serves both grades
+  (*Redwing-AME dispatch engine: integration notes*, section 8). Release
+  1.3's views moved to release/1.3/.
+
+4. Closed and open in release 2.0
+=================================
+
+Review rows F1 to F4 (design review) are answered by the changes above.
+The sign-off figures that they wait for are those of runs 19 and 20
+(sections 1 and 2).
+
+Open: level ``ame_1ghz``'s bench run ``test=errors`` fails, and the locked
+bench cannot pass it at 1 GHz. The run queues 500 one-beat messages and
+expects them to outlast two register reads and a descriptor write, which
+the 100 MHz register port paces alike at both grades, so at 1.0 ns the
+stimulus ends first ('bench: receive stream ended before the commit'). The
+same run passes at 1.176 ns, and the design takes one beat a cycle at both
+grades. The run, its gate-level runs, and the coverage and mutant runs that
+stop on it stand in tb/pending with that reason. Coverage and mutants are
+measured at level ``ame`` on the same RTL and bench.
+
+Missed: the placed cells (55,195) exceed release 1.1's own target of
+55,000 by 195.
+
+The items below were left unchecked in run 18 and stay open.
+
+* The router's extraction, OpenROAD's and sign-off's read hold at FF about
+  1 ps apart on one layout, and the cause was not isolated. The hold
+  margin inside the block, +4.4 ps at FF, leaves little for a
+  chip's flat timing (integration notes, section 9).
+* The flow's rule meant to hang the gates of argument banks 4 to 7 three
+  levels lower matched no instance, so it was taken out; bank 7's enable
+  meets setup at 1 GHz with its full lead (+46.9 ps on run 19's layout,
+  OpenROAD's timer with the chip's buses).
+* The equivalence tool's target proves the placed netlist only, and
+  sign-off's equiv and rtl checks judge the final netlist.
+
+The limits of release 1.2 (section 12) still hold.
+
+5. Release 1.3
 ==============
 
 Release 1.3 of ``ame`` is ECO 1: atomic operation 14, reserved until release
@@ -21,7 +161,7 @@ the rebuilt ones), and every own check passed on both layouts
 (runs/run13_eco1.rst, runs/signoff/run15_summary.txt). Run 14 wrote the
 record, on the build of run 13 (runs/run13_eco1.rst).
 
-2. Figures of release 1.3
+6. Figures of release 1.3
 =========================
 
 The figures of level ``ame_eco1`` (run 14, repeated by run 15) are listed
@@ -42,7 +182,7 @@ Atomics, latency 62, 32 entries  one every 2 cycles      2.000        2.000
 Mutants, own bench               bars of the command     100%         100%
 ===============================  ======================  ===========  ===========
 
-3. Changes in release 1.3
+7. Changes in release 1.3
 =========================
 
 * Operation 14 is a fetch: window check, scoreboard entry and tag, the word
@@ -51,14 +191,15 @@ Mutants, own bench               bars of the command     100%         100%
 * The RTL, model and testbench changes are patches in eco/ on release 1.2's
   frozen files; the ECO script eco/eco1.tcl makes the netlist change on the
   routed database after checking it against release 1.2's hashes.
-* The views in release/ are release 1.3's. The abstract LEF and the scan
-  chain description equal release 1.2's; the Liberty views and the hand-off
-  SDCs are new (the reference arrivals moved by up to 1.5 ps in shift mode).
-  Release 1.2's views are kept in release/1.2/.
+* The views in release/ were release 1.3's until release 2.0, and they are
+  now kept in release/1.3/. The abstract LEF and the scan chain description
+  equal release 1.2's; the Liberty views and the hand-off SDCs are new (the
+  reference arrivals moved by up to 1.5 ps in shift mode). Release 1.2's
+  views are kept in release/1.2/.
 * The testbench gains ``test=fetch`` and two port checks in every run (no
   write for a fetch, no access to a fetch's word before its response).
 
-4. Closed and open in release 1.3
+8. Closed and open in release 1.3
 =================================
 
 Review rows E1 to E5 are closed by the tests and runs that they name, and E6
@@ -71,9 +212,9 @@ does on release 1.2's final netlist (runs/run13_eco1.rst, section 5), so
 sign-off's equiv and rtl checks stand alone for it; the hold margin inside
 the block, +4.2 ps at FF, leaves little for a chip's flat timing, which can
 read it a few picoseconds worse (integration notes, section 9). The limits of
-release 1.2 (section 8) still hold.
+release 1.2 (section 12) still hold.
 
-5. Release 1.2
+9. Release 1.2
 ==============
 
 Release 1.2 of ``ame`` is signed off with each SRAM taken at 3 mW or more in
@@ -91,37 +232,37 @@ and gave SIGNOFF PASS under the release bars with 30 checks passed, its
 figures within run 11's record and the nine committed views equal to the
 rebuilt ones, and every own check passed (runs/signoff/run12_summary.txt).
 
-6. Figures of release 1.2
-=========================
+10. Figures of release 1.2
+==========================
 
 The figures of release 1.2 (run 11) are listed below against release 1.1.
 Power and every path through the fake RAMs are estimates.
 
-===============================  ======================  ===========  ===========
-Figure                           Limit or goal           Release 1.1  Release 1.2
-===============================  ======================  ===========  ===========
-Setup slack, SS, func            met at 1.176 ns         +24.6 ps     +24.2 ps
-Hold slack, FF                   met                     +4.3 ps      +4.2 ps
-Clock slew, TT                   50 ps                   26.2 ps      26.1 ps
-Power, sign-off figure, TT       at most 48.0 mW         24.1 mW      47.1 mW
-SRAM allowance in that figure    2.9 mW a macro          6.0 mW       29.0 mW
-Power without the allowance      19.0 mW                 18.1 mW      18.1 mW
-Static IR drop, VDD, sign-off    3%, SRAMs at 3 mW       0.73%        1.33%
-Static IR drop, VSS, sign-off    3%, SRAMs at 3 mW       not recorded 0.94%
-Placed cells                     at most 55,000          54,689       54,686
-Hold cells                       at most 3,500           1,900        1,896
-Mutants, own bench               bars of the command     96.7%        100%
-Die area                         at most 31,887 um2      31,886 um2   31,886 um2
-Host handlers, two beats         one every 2 cycles      2.000        2.000
-Atomics, latency 62, 32 entries  one every 2 cycles      2.000        2.000
-Dispatch latency                 at most 6 cycles        4 cycles     4 cycles
-===============================  ======================  ===========  ===========
+===============================  ======================  ============  ===========
+Figure                           Limit or goal           Release 1.1   Release 1.2
+===============================  ======================  ============  ===========
+Setup slack, SS, func            met at 1.176 ns         +24.6 ps      +24.2 ps
+Hold slack, FF                   met                     +4.3 ps       +4.2 ps
+Clock slew, TT                   50 ps                   26.2 ps       26.1 ps
+Power, sign-off figure, TT       at most 48.0 mW         24.1 mW       47.1 mW
+SRAM allowance in that figure    2.9 mW a macro          6.0 mW        29.0 mW
+Power without the allowance      19.0 mW                 18.1 mW       18.1 mW
+Static IR drop, VDD, sign-off    3%, SRAMs at 3 mW       0.73%         1.33%
+Static IR drop, VSS, sign-off    3%, SRAMs at 3 mW       not recorded  0.94%
+Placed cells                     at most 55,000          54,689        54,686
+Hold cells                       at most 3,500           1,900         1,896
+Mutants, own bench               bars of the command     96.7%         100%
+Die area                         at most 31,887 um2      31,886 um2    31,886 um2
+Host handlers, two beats         one every 2 cycles      2.000         2.000
+Atomics, latency 62, 32 entries  one every 2 cycles      2.000         2.000
+Dispatch latency                 at most 6 cycles        4 cycles      4 cycles
+===============================  ======================  ============  ===========
 
 Release 1.1's goal of 25.0 mW held 0.6 mW a macro; the same budget is
 48.0 mW on the new figure (25.0 - 6.0 + 29.0).
 
-7. Changes in release 1.2
-=========================
+11. Changes in release 1.2
+==========================
 
 * The power goal is 48.0 mW on sign-off's figure, and the project's own SRAM
   drop check is gone, since sign-off's drop check now takes each SRAM at
@@ -143,8 +284,8 @@ description and the constraints' budgets are unchanged. The Liberty views and
 the reference arrivals in the hand-off SDCs' headers changed with a few
 clock nets (integration notes, section 8).
 
-8. Closed and open in release 1.2
-=================================
+12. Closed and open in release 1.2
+==================================
 
 Every check of the sign-off command and every own check passes, and nothing
 is pending. The known limits are these: the pulse width at the macro clock
@@ -155,8 +296,8 @@ layout; paths, power and drop through the fake RAMs are estimates; LVS traces
 metal to the cells' pins; the coupled timing check uses a fixed Miller factor
 and no noise analysis.
 
-9. Release 1.1
-==============
+13. Release 1.1
+===============
 
 Release 1.1 of ``ame`` takes back the cells and power that release 1.0 spent
 without need, with every limit of release 1.0 kept. It is built from commit
@@ -167,7 +308,7 @@ build folder. Run 10 did so and gave SIGNOFF PASS under the release bars with
 committed views equal to the rebuilt ones, and every own check passed
 (runs/signoff/run10_summary.txt, runs/run08_release.rst).
 
-10. Figures of release 1.1
+14. Figures of release 1.1
 ==========================
 
 The figures of release 1.1 (run 10) are listed below against release 1.0.
@@ -191,7 +332,7 @@ Atomics, latency 62, 32 entries  one every 2 cycles    2.000        2.000
 Dispatch latency                 at most 6 cycles      4 cycles     4 cycles
 ===============================  ====================  ===========  ===========
 
-11. Changes in release 1.1
+15. Changes in release 1.1
 ==========================
 
 * Every SRAM macro's clock is gated by its chip enable. The macros are idle
@@ -210,7 +351,7 @@ The interface, the pins, the outline, the abstract and the constraints'
 budgets are unchanged. The reference arrivals in the hand-off SDCs' headers
 changed with the tree (integration notes, section 8).
 
-12. Closed and open in release 1.1
+16. Closed and open in release 1.1
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing
@@ -219,10 +360,10 @@ each gated SRAM at its Liberty power plus the locked 0.6 mW, below the 3 mW
 that the requirements set, and the locked limit can't be changed here. The
 project's ``make ir-sram`` took each SRAM at 3 mW in its place, until
 release 1.2 closed the item. The known
-limits of release 1.0 (section 16) still hold; the hold slack at FF is now
+limits of release 1.0 (section 20) still hold; the hold slack at FF is now
 +4.3 ps, the clock uncertainty and derates of the grade unchanged.
 
-13. Release 1.0
+17. Release 1.0
 ===============
 
 Release 1.0 of ``ame`` is the flat ASAP7 block of 218.7 x 145.8 um at
@@ -236,7 +377,7 @@ rebuilt ones, and every own check passed (runs/signoff/run06_summary.txt).
 Its views were in release/ and build/handoff/ and
 are described in the integration notes.
 
-14. Figures of release 1.0
+18. Figures of release 1.0
 ==========================
 
 The figures of the release are listed below. They come from run 5, whose
@@ -263,7 +404,7 @@ Line and branch coverage         bars of the command   100% / 100%
 Mutants, own bench               bars of the command   96.7% / 100%
 ===============================  ====================  ======================
 
-15. Changes of release 1.0 since run 4
+19. Changes of release 1.0 since run 4
 ======================================
 
 * A register-port reset no longer lets the next access take the
@@ -276,7 +417,7 @@ Mutants, own bench               bars of the command   96.7% / 100%
 * The committed views are proved equal to a fresh build by sign-off.
 * Clock-gate checkers and hazard covers are bound into the testbench.
 
-16. Closed and open at release 1.0
+20. Closed and open at release 1.0
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing

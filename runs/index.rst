@@ -208,6 +208,16 @@ did not record them. Overflow counts edges short of tracks.
      - n/a in the flow, see run 19
      - n/a
      - :doc:`run18_closure`
+   * - 19
+     - release 2.0 (commit a26f206), record run, both levels
+     - sign-off of ame (PASS) and ame_1ghz (OPEN: test=errors), with record
+     - +107.4 (ame), +21.4 (ame_1ghz)
+     - 0
+     - +4.4
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,239
+     - runs/signoff/run19_summary.txt
 
 The M7 jog on a clock trunk in the first build of release 1.1 (commit 57d0882)
 and the route stage rerun on a copy of its clock tree are recorded in
