@@ -67,13 +67,7 @@ set path_file     [file join $out_dir paths.txt]
 # Views, layout and parasitics
 #---------------------------------------------------------------------------
 
-read_lef $kit_tech_lef
-foreach lef [concat $kit_cell_lefs [macro_lefs]] {
-    read_lef $lef
-}
-foreach lib [concat [kit_libs $corner] [macro_libs]] {
-    read_liberty $lib
-}
+read_views $corner
 read_def $def_file
 
 # The clock root buffer exists only once the tree is built; the layout
@@ -281,31 +275,21 @@ dict for {group end} $groups {
 
 set scoreboard u_engine.u_scoreboard
 
-proc pins_of {patterns} {
+# Objects that each pattern names, stopping on a pattern that names none
+proc objects_of {command prefix patterns} {
     set found {}
     foreach pattern $patterns {
-        set pins [get_pins -quiet $pattern]
-        if {![llength $pins]} {
-            puts "FAIL grade_classes: no pin matches $pattern"
+        set objects [$command -quiet $prefix$pattern]
+        if {![llength $objects]} {
+            puts "FAIL grade_classes: no [string range $command 4 end-1] matches $prefix$pattern"
             exit 1
         }
-        lappend found {*}$pins
+        lappend found {*}$objects
     }
     return $found
 }
-
-proc cells_of {patterns} {
-    set found {}
-    foreach pattern $patterns {
-        set cells [get_cells -quiet $::scoreboard.$pattern]
-        if {![llength $cells]} {
-            puts "FAIL grade_classes: no cell matches $::scoreboard.$pattern"
-            exit 1
-        }
-        lappend found {*}$cells
-    }
-    return $found
-}
+proc pins_of {patterns} { objects_of get_pins "" $patterns }
+proc cells_of {patterns} { objects_of get_cells $::scoreboard. $patterns }
 
 # Data inputs of registers and enables of clock gates, so that a hold
 # measure does not end on a scan stitch
