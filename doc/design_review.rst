@@ -326,8 +326,8 @@ configuration.
    * - F1
      - high
      - The plan's list of 1 GHz classes left out the worst, the argument-bank gate enables. Register-to-gate paths lose the whole 176 ps between the grades, so bank 7's enable, at +84.1 ps at 850 MHz in run 11, comes to about -92 ps at 1 GHz, and banks 6, 5 and 4 to about -74, -48 and -23 ps. By the review's estimate about 96 ps of it is the clock lead that covers the macros' input hold, and bank 7 stands about 170 um from the control logic, so threshold swaps alone cannot close it.
-     - The class is listed with its figures, and its fix was planned before the first 1 GHz placement. The gates of banks 4 to 7 hang three buffer levels above the leaf instead of five, and hold repair pads those banks' inputs (specification 5.1). Release 1.3's layout was timed at 1 GHz first, and every failing class was listed before any fix.
-     - Run 16 (release 1.3's layout at 1 GHz, 459 failing endpoints in 40 classes, bank 7's enable at -125.4 ps on OpenROAD's timer with the chip's buses). Run 17 (the first 1 GHz placement). Sign-off slack of both levels: see the release run.
+     - The class is listed with its figures, and its fix was planned before the first 1 GHz placement. Release 1.3's layout was timed at 1 GHz first, and every failing class was listed before any fix. The planned fix, hanging the gates of banks 4 to 7 three buffer levels above the leaf instead of five, never took effect: its rule matched no instance and was taken out. The enables close with the SLVT gate cell for late enables, at most two macro gates on a net (which hangs banks 4 and 5 three levels up) and the timing repair of the enable paths (specification 5.1 and 7; *Run 18: closing the 1 GHz layout*, section 3).
+     - Run 16 (release 1.3's layout at 1 GHz, 459 failing endpoints in 40 classes, bank 7's enable at -125.4 ps on OpenROAD's timer with the chip's buses). Run 17 (the first 1 GHz placement). Bank 7's enable at +46.9 ps at 1 GHz on run 19's layout, OpenROAD's timer with the chip's buses. Sign-off slack of both levels in runs 19 and 20: +107.4 ps at 850 MHz and +21.4 ps at 1 GHz (SS).
    * - F2
      - medium
      - Release 1.3 can no longer be signed off from its commit. At ed83316 the sign-off command's lock check compares with the new lock and fails at both levels, and ``ame_eco1.limits.toml`` is no longer locked.
@@ -337,7 +337,7 @@ configuration.
      - medium
      - The two levels cannot share one design file. Sign-off runs the bench at the design file's first clock (1.176 ns) and holds the workload's power run to the SDC's period, so at 1 GHz the power and drop checks would fail. The design file also had no ``test=fetch``, so the fetch goal had no figure.
      - Level ``ame_1ghz`` has its own design file (design_1ghz.json), which differs from level ``ame``'s in the core clock alone. Both levels run ``test=fetch`` in the own bench, with the second random seed in the extra bench (specification 10.1).
-     - The two design files, which differ in the core clock's period and target alone. Level ``ame_1ghz``'s power, drop, bench and goal checks: see the release run.
+     - The two design files, which differ in the core clock's period and target alone. Level ``ame_1ghz``'s power (54.4 mW), drop and goal checks passed in runs 19 and 20; its bench fails on ``test=errors`` alone (tb/pending, README section 1).
    * - F4
      - low
      - The fetch checks' negative runs left with the ECO, whose make file held the only run that showed them failing on bad copies of the RTL.

@@ -9,10 +9,13 @@ Redwing-AME dispatch engine: integration notes
 ASAP7, with ten fake RAM macros inside it, under the long-life grade of the
 specification (*Redwing-AME dispatch engine: specification*, section 8). One
 layout serves two speed grades, 850 MHz (``clk``, 1.176 ns) and 1 GHz
-(1.0 ns), and it is built at 1 GHz. It is released as version 2.0 from
-the commit that holds run 19's record, once its release run is made,
-with a sign-off level for each grade, ``ame`` at 850 MHz and ``ame_1ghz`` at
-1 GHz.
+(1.0 ns), and it is built at 1 GHz. It is released as version 2.0,
+commit 7d83ff3, with a sign-off level for each grade, ``ame`` at 850 MHz
+and ``ame_1ghz`` at 1 GHz. Its release run, run 20, gave SIGNOFF PASS at
+level ``ame``. Level ``ame_1ghz`` is not signed off: every check of its
+timing, layout, power and drop passed, and the bench failed on one run,
+``test=errors``, whose locked stimulus ends first at 1 GHz (release notes,
+section 4).
 Figures below come from run 19 unless another run is named, and the release
 notes (*Redwing-AME dispatch engine: release notes*, section 2) set them
 beside release 1.3's.

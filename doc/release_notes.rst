@@ -19,12 +19,21 @@ commit a26f206, built the one layout and gave SIGNOFF PASS at
 level ``ame`` with 29 checks passed and
 SIGNOFF OPEN at level ``ame_1ghz`` with 25, and
 wrote the record of both levels. The own checks gave a pass on every one of them (backend checks, trunk guard, abstract check and its bad inputs, coupled timing, hand-off SDC check, reset run, depth-24 bench, fetch negatives).
-Its release run, ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder in a clean clone of the commit that holds run 19's record, is still to be made. The builds that
+Release 2.0 is commit 7d83ff3, which holds run 19's record. Its release
+run, run 20, ``make signoff SIGNOFF_FLAGS=--release`` from an empty build
+folder in a clean clone of that commit, built the same final DEF as run 19
+(SHA-256 beginning 269f701d7c8d1c82) and gave SIGNOFF PASS at level ``ame``
+under the release bars with 30 checks passed (record 20 of 20). At level
+``ame_1ghz`` it gave SIGNOFF FAIL with 26 passed (record 20 of 20, goals 7
+of 7), failing bench, coverage, mutants and gatesim on ``test=errors``
+alone, since the release bars do not accept tb/pending's rows (section 4).
+Every own check passed (runs/signoff/run20_summary.txt). The builds that
 decided the layout's fixes are run 18 (*Run 18: closing the 1 GHz layout*).
 
 Only SIGNOFF PASS counts as signed off. While ``test=errors`` fails at
 level ``ame_1ghz`` (section 4), that level's verdict can be SIGNOFF OPEN at
-best, so the 1 GHz grade of release 2.0 is not signed off.
+best, so the 1 GHz grade of release 2.0 is not signed off, and the aim of
+SIGNOFF PASS at both levels with nothing pending is not met.
 
 Release 1.3 stays commit ed83316. It is reproduced by checking that commit
 out and running its own make targets, and the rebuilt views are checked

@@ -218,6 +218,16 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows (each level)
      - 10,239
      - runs/signoff/run19_summary.txt
+   * - 20
+     - release 2.0 (commit 7d83ff3), release run, both levels
+     - sign-off under the release bars: ame PASS; ame_1ghz FAIL on test=errors alone
+     - +107.4 (ame), +21.4 (ame_1ghz)
+     - 0
+     - +4.4
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,239
+     - runs/signoff/run20_summary.txt
 
 The M7 jog on a clock trunk in the first build of release 1.1 (commit 57d0882)
 and the route stage rerun on a copy of its clock tree are recorded in
