@@ -179,8 +179,8 @@ include tools/equiv.mk
 
 # Steps run in turn and are timed, and the first failure ends the run. A
 # sign-off run with --only or --early passes only with SIGNOFF PARTIAL.
-# The fetch negatives (four bench builds) are left to make signoff, since
-# with them CI would run past its time limit.
+# The fetch and stream negatives (seven bench builds) are left to make
+# signoff, since with them CI would run past its time limit.
 ci:
 	@begin=$$(date +%s); \
 	step() { \
@@ -207,7 +207,7 @@ ci:
 	step equiv-fails        $(MAKE) --no-print-directory equiv-fails; \
 	step early              partial ame build/signoff_early --early $(BUILD)/4_place.def; \
 	step early-1ghz         partial ame_1ghz build/signoff_early_1ghz --early $(BUILD)/4_place.def; \
-	step lock-1ghz          partial ame_1ghz build/signoff_ci_1ghz --only lock; \
+	step function-1ghz      partial ame_1ghz build/signoff_ci_1ghz --only lock,bench; \
 	step floorplan-fails    $(MAKE) --no-print-directory check-floorplan-fails; \
 	echo "ci: every step passed in $$(( $$(date +%s) - begin )) s"
 
@@ -391,6 +391,7 @@ signoff:
 	  run reset-x           $$checks reset-x || status=1; \
 	  run bench-depth24     $$checks bench-depth24 || status=1; \
 	  run fetch-negative    $$checks fetch-negative || status=1; \
+	  run stream-negative   $$checks stream-negative || status=1; \
 	  exit $$status ) & check_lane=$$!; \
 	status=0; \
 	wait $$signoff_lane || status=1; \

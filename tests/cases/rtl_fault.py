@@ -1,6 +1,6 @@
 #===========================================================================
 # rtl_fault.py
-# Copy of an RTL folder with one text replaced
+# Copy of an RTL folder with one fault planted
 #===========================================================================
 
 import os
@@ -9,17 +9,21 @@ import sys
 
 
 def plant(tool, cases):
-    """Runs TOOL CASE RTL_DIR COPY_DIR, CASES being case: (file, text, replacement)."""
+    """Runs TOOL CASE RTL_DIR COPY_DIR, CASES being case: (file, text,
+    replacement), or a list of them for a fault that takes several edits."""
     case, source, target = sys.argv[1:4]
     if case not in cases:
         sys.exit(f"{tool}: no case {case}")
-    name, text, replacement = cases[case]
+    edits = cases[case]
+    if isinstance(edits, tuple):
+        edits = [edits]
     shutil.rmtree(target, ignore_errors=True)
     shutil.copytree(source, target)
 
-    path = os.path.join(target, name)
-    content = open(path).read()
-    if content.count(text) != 1:
-        sys.exit(f"{tool}: the text of {case} is not in {name} once")
-    open(path, "w").write(content.replace(text, replacement))
-    print(f"{tool}: {case} changed in {path}")
+    for name, text, replacement in edits:
+        path = os.path.join(target, name)
+        content = open(path).read()
+        if content.count(text) != 1:
+            sys.exit(f"{tool}: the text of {case} is not in {name} once")
+        open(path, "w").write(content.replace(text, replacement))
+        print(f"{tool}: {case} changed in {path}")
