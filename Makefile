@@ -179,8 +179,8 @@ include tools/equiv.mk
 
 # Steps run in turn and are timed, and the first failure ends the run. A
 # sign-off run with --only or --early passes only with SIGNOFF PARTIAL.
-# The fetch and stream negatives (seven bench builds) are left to make
-# signoff, since with them CI would run past its time limit.
+# The fetch, stream and notification negatives (nine bench builds) are left
+# to make signoff, since with them CI would run past its time limit.
 ci:
 	@begin=$$(date +%s); \
 	step() { \
@@ -392,6 +392,7 @@ signoff:
 	  run bench-depth24     $$checks bench-depth24 || status=1; \
 	  run fetch-negative    $$checks fetch-negative || status=1; \
 	  run stream-negative   $$checks stream-negative || status=1; \
+	  run ntf-negative      $$checks notification-negative || status=1; \
 	  exit $$status ) & check_lane=$$!; \
 	status=0; \
 	wait $$signoff_lane || status=1; \
