@@ -311,8 +311,10 @@ contradicts.
 
 The plan of release 2.0, which signs off one layout at 850 MHz and at 1 GHz,
 was reviewed against the requirements and the rest of the plan. The findings
-below are fixed in the specification, the flow and the sign-off
-configuration.
+F1 to F4 below are fixed in the specification, the flow and the sign-off
+configuration. F5 and F6 were found in the testbench by release 2.0's
+release run and by the mutant check of release 2.1, and are fixed in the
+testbench alone.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +339,19 @@ configuration.
      - medium
      - The two levels cannot share one design file. Sign-off runs the bench at the design file's first clock (1.176 ns) and holds the workload's power run to the SDC's period, so at 1 GHz the power and drop checks would fail. The design file also had no ``test=fetch``, so the fetch goal had no figure.
      - Level ``ame_1ghz`` has its own design file (design_1ghz.json), which differs from level ``ame``'s in the core clock alone. Both levels run ``test=fetch`` in the own bench, with the second random seed in the extra bench (specification 10.1).
-     - The two design files, which differ in the core clock's period and target alone. Level ``ame_1ghz``'s power (54.4 mW), drop and goal checks passed in runs 19 and 20; its bench fails on ``test=errors`` alone (tb/pending, README section 1).
+     - The two design files, which differ in the core clock's period and target alone. Level ``ame_1ghz``'s power (54.4 mW), drop and goal checks passed in runs 19 and 20, and its bench, coverage and mutants in runs 22 and 23 (F5).
    * - F4
      - low
      - The fetch checks' negative runs left with the ECO, whose make file held the only run that showed them failing on bad copies of the RTL.
      - ``make fetch-negative`` in the main bench's make file (tb/tb.mk) builds the bad copies from rtl/ and runs in ``make signoff``.
      - ``make fetch-negative``: ``test=fetch`` passes on the RTL and fails on each of its three bad copies with its own line (specification 10.4)
+   * - F5
+     - high
+     - The stimulus of ``test=errors`` was sized for one core period. ``commit_in_full_stream`` queued 500 messages a stream ahead of two register reads and a commit, whose length is fixed on ``reg_clk``, so at 1.0 ns the stream ran dry before the commit and the run failed (release 2.0's release run, run 20: 'bench: receive stream ended before the commit', cycle 9488). At a faster core the run no longer made the condition that it checks. A search of the testbench found three more places tied to the period: ``test=random`` lost most of its traffic to late handlers at 0.8 ns, and ``test=core_reset`` and ``test=test_mode`` failed at 1.5 ns on their own stimulus.
+     - The streams are fed until the commit's acknowledge, and the three places are changed with every check and bound kept (*Run 21: receive streams of test=errors at every core period*, sections 2 and 3). tb/pending is taken out.
+     - Run 21: the whole bench passes at 0.8, 1.0, 1.176 and 1.5 ns, with the streams still full at each commit; ``make stream-negative`` fails ``test=errors`` at 1.176 and 1.0 ns on a copy whose register reads stall the stream and on one whose commit takes two receive cycles. Runs 22 and 23 at both levels.
+   * - F6
+     - medium
+     - A mutant that leaves ``host_ntf_valid`` high through a core reset was caught at 1.176 ns and survived at 1.0 ns, because a notification stood held at the reset's first edge only by luck of the traffic.
+     - ``test=core_reset`` and ``test=test_mode`` offer a notification under ``host_ntf_hold`` before a core reset and fail with 'bench: no notification held at the core reset' unless one is held at that edge.
+     - Run 21: the mutant fails ``test=core_reset`` at 0.8, 1.0, 1.176 and 1.5 ns; the new check fails at 1.0 ns on a copy of the testbench that queues no message. Sign-off's mutant check at both levels in run 23.

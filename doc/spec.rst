@@ -693,10 +693,12 @@ Run                        Sign-off     Content
 ``test=slots``             own, extra   receive gaps, slot reuse, table writes in a hold
 ``test=errors``            own          error cases, host misuse, stray responses, registers
 ``test=core_reset``        own          core resets with a commit pending, in mid-traffic
-                                        and between argument beats
+                                        with a notification held, and between argument
+                                        beats
 ``test=reg_reset``         own, extra   register-port resets that cut accesses
 ``test=counterexamples``   own, extra   scoreboard cases of the protocol models
-``test=test_mode``         own          both resets in test mode
+``test=test_mode``         own          both resets in test mode, a core reset with a
+                                        notification held
 ``test=reset_commit``      extra        commits held across core resets (section 10.2)
 ``test=reg_first_cycle``   none         accesses after register-port resets (section 10.2)
 ``test=input_delay``       own          core inputs at their external delays (section 10.3)
@@ -710,6 +712,17 @@ includes operation 14, so every random run also sends fetches, some of them
 outside their window. Two port checks of the fetch run in every run: no write
 request leaves for a fetch, and no read or write of a fetch's word is offered
 before that fetch's response.
+
+No run's stimulus depends on the ratio of the core period to ``reg_clk``'s.
+A register access lasts a fixed time on ``reg_clk``, so traffic that must
+last through accesses is fed until they end. ``test=errors`` feeds each of
+its full receive streams until the commit's acknowledge and fails when a
+stream has run dry there, and ``test=random`` counts its messages from the
+end of its commits. Before the resets that must find a notification held on
+``host_ntf_*``, ``test=core_reset`` and ``test=test_mode`` offer one under
+back-pressure, and fail unless one is held at the reset's first edge. The
+whole bench passes at 0.8, 1.0, 1.176 and 1.5 ns (*Run 21: receive streams
+of test=errors at every core period*).
 
 10.2 First cycle after a reset
 ------------------------------
@@ -765,16 +778,19 @@ the mutant of sign-off's draw that inverts the clock pin of the gate of the
 host read's response entry 0, which every other run of the own bench passes.
 Sign-off's mutant check (``signoff run --only mutants``) catches 30 of 30
 drawn mutants with the own bench alone on commit 23bd0ff, which adds the run,
-and caught 29 of 30 on commit 3b6c1df before it. Only the host ports' delay is past the falling
+and caught 29 of 30 on commit 3b6c1df before it. At level ``ame_1ghz`` it
+caught 29 of 30 on commit 0190127, missing a mutant that leaves
+``host_ntf_valid`` high through a core reset, and 30 of 30 on commit
+63bbc0f, whose core resets hold a notification (run 21). Only the host ports' delay is past the falling
 edge, so a register on the falling edge that only receive or cache inputs
 reach is not exposed by this run.
 
 10.4 Checks seen failing
 ------------------------
 
-Each check of this section, and each check that release 2.0 adds (sections
-4.4 and 6), is seen to fail on a bad input in tests/cases/, most of them copies
-made by a generator there. The targets and their first failing lines are
+Each check of this section, each check that release 2.0 adds (sections
+4.4 and 6) and each that release 2.1 adds (section 10.1) is seen to fail on
+a bad input in tests/cases/, most of them copies made by a generator there. The targets and their first failing lines are
 listed below.
 
 ====================================  ==================================  ==========================================
@@ -801,6 +817,18 @@ Target                                Bad input                           Failin
 ``make fetch-negative``               a fetch passes entries that         ``read of word ... offered before the
                                       hold its word                       response of the fetch of message ...``
                                       (``fetch_faults.py``)
+``make stream-negative``              register reads raise the commit's   ``register reads stalled a full receive
+                                      request, and ready drops for it     stream 2 cycles, and a commit 0``
+                                      (``stream_faults.py``)              at 1.176 ns, ``... a commit 1`` at 1.0 ns
+``make stream-negative``              headers held in the cycle after a   ``register reads stalled a full receive
+                                      commit's table write                stream 0 cycles, and a commit 2``
+                                      (``stream_faults.py``)              at 1.176 and 1.0 ns
+``make notification-negative``        no message queued ahead of the      ``bench: no notification offered under
+                                      reset (``unheld_notification.py``)  host_ntf_hold within 2000 cycles``
+                                                                          in ``test=test_mode`` at 1.0 ns
+``make notification-negative``        check armed with no notification    ``bench: no notification held at the
+                                      offered                             core reset`` in ``test=core_reset``
+                                      (``unheld_notification.py``)        at 1.0 ns
 ``make check-abstract-fails``         ``rx_tdata[0]`` moved one M6        ``FAIL pin rx_tdata[0]: port 1 lost M6
                                       pitch (``move_pin.py``)             RECT 0 71.296 0.069 71.328; port 1
                                                                           gained M6 RECT 0 71.36 0.069 71.392``
@@ -817,7 +845,11 @@ Target                                Bad input                           Failin
 
 ``make fetch-negative`` runs ``test=fetch`` in the files of the own bench,
 without binds, on each bad copy of the RTL and on the RTL itself, which must
-pass. It builds the bench four times and runs in ``make signoff``.
+pass. It builds the bench four times and runs in ``make signoff``. ``make
+stream-negative`` runs ``test=errors`` the same way at 1.176 and 1.0 ns,
+and ``make notification-negative`` runs its copies of the testbench at
+1.0 ns, where the traffic alone leaves no notification held. Both run in
+``make signoff``.
 
 ``make check-abstract-fails`` makes both copies from release 1.3's abstract
 and passes only when the check fails on each and names its fault. The class
