@@ -11,7 +11,7 @@
 # only once the bench has seen the core out of reset. cache_sink does so
 # for ac_req_ready alone.
 
-import sys
+from file_fault import replace_once
 
 # case: (text, replacement)
 CASES = {
@@ -23,12 +23,4 @@ CASES = {
                    "    cache_ready_q <= chance(cache_ready_percent) && core_active && "),
 }
 
-case, source, target = sys.argv[1:4]
-if case not in CASES:
-    sys.exit(f"late_first_access: no case {case}")
-text, replacement = CASES[case]
-content = open(source).read()
-if content.count(text) != 1:
-    sys.exit(f"late_first_access: the text of {case} is not in {source} once")
-open(target, "w").write(content.replace(text, replacement))
-print(f"late_first_access: {case} changed in {target}")
+replace_once("late_first_access", CASES)

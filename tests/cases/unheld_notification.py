@@ -9,7 +9,7 @@
 # message, so no notification comes when none was waiting. not_held arms the
 # check at the reset's edge without offering a notification at all.
 
-import sys
+from file_fault import replace_once
 
 # case: (text, replacement)
 CASES = {
@@ -21,12 +21,4 @@ CASES = {
                      "    ntf_queued_cycle = host_ntf_valid ? -1 : cycle;\n"),
 }
 
-case, source, target = sys.argv[1:4]
-if case not in CASES:
-    sys.exit(f"unheld_notification: no case {case}")
-text, replacement = CASES[case]
-content = open(source).read()
-if content.count(text) != 1:
-    sys.exit(f"unheld_notification: the text of {case} is not in {source} once")
-open(target, "w").write(content.replace(text, replacement))
-print(f"unheld_notification: {case} changed in {target}")
+replace_once("unheld_notification", CASES)
