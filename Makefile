@@ -179,8 +179,9 @@ include tools/equiv.mk
 
 # Steps run in turn and are timed, and the first failure ends the run. A
 # sign-off run with --only or --early passes only with SIGNOFF PARTIAL.
-# The fetch, stream and notification negatives (nine bench builds) are left
-# to make signoff, since with them CI would run past its time limit.
+# The fetch, stream and notification negatives (nine bench builds) and the
+# bench of level ame_1ghz are left to make signoff, since with them CI would
+# run past its time limit.
 ci:
 	@begin=$$(date +%s); \
 	step() { \
@@ -207,7 +208,7 @@ ci:
 	step equiv-fails        $(MAKE) --no-print-directory equiv-fails; \
 	step early              partial ame build/signoff_early --early $(BUILD)/4_place.def; \
 	step early-1ghz         partial ame_1ghz build/signoff_early_1ghz --early $(BUILD)/4_place.def; \
-	step function-1ghz      partial ame_1ghz build/signoff_ci_1ghz --only lock,bench; \
+	step lock-1ghz          partial ame_1ghz build/signoff_ci_1ghz --only lock; \
 	step floorplan-fails    $(MAKE) --no-print-directory check-floorplan-fails; \
 	echo "ci: every step passed in $$(( $$(date +%s) - begin )) s"
 
