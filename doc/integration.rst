@@ -9,15 +9,15 @@ Redwing-AME dispatch engine: integration notes
 ASAP7, with ten fake RAM macros inside it, under the long-life grade of the
 specification (*Redwing-AME dispatch engine: specification*, section 8). One
 layout serves two speed grades, 850 MHz (``clk``, 1.176 ns) and 1 GHz
-(1.0 ns), and it is built at 1 GHz. It is released as version 2.0,
-commit 7d83ff3, with a sign-off level for each grade, ``ame`` at 850 MHz
-and ``ame_1ghz`` at 1 GHz. Its release run, run 20, gave SIGNOFF PASS at
-level ``ame``. Level ``ame_1ghz`` is not signed off: every check of its
-timing, layout, power and drop passed, and the bench failed on one run,
-``test=errors``, whose locked stimulus ends first at 1 GHz (release notes,
-section 4).
-Figures below come from run 19 unless another run is named, and the release
-notes (*Redwing-AME dispatch engine: release notes*, section 2) set them
+(1.0 ns), and it is built at 1 GHz. It is released as version 2.1,
+commit 9ad544f, with a sign-off level for each grade, ``ame`` at 850 MHz
+and ``ame_1ghz`` at 1 GHz. Its release run, run 23, gave SIGNOFF PASS at both levels
+under the release bars.
+Release 2.1 holds release 2.0's layout and views and a corrected
+testbench, so for the chip it differs from release 2.0 (commit 7d83ff3) in
+the release number alone. Figures below come from run 19 unless another run
+is named; run 22 built the same final DEF and repeated them. The release
+notes (*Redwing-AME dispatch engine: release notes*, section 5) set them
 beside release 1.3's.
 
 For the chip release 2.0 has the pins, the outline and the function of
@@ -35,11 +35,11 @@ Release 1.3 is commit ed83316 (run 15, with the record of run 14). It is
 reproduced by checking that commit out and running its own make targets,
 and the rebuilt views are checked against the hashes of its manifest and
 the figures against run 15's record. A new sign-off run of it needs the
-lock of its own time, because its lock check fails against release 2.0's
-lock. Release 1.2 is commit c04579f (run 12, with the record of run 11).
-Release 2.0's views are in release/, release 1.3's in release/1.3/ and
-release 1.2's in release/1.2/. Figures that depend on the fake RAMs'
-typical-only timing views are estimates.
+lock of its own time, because its lock check fails against the lock of a
+later release. Release 1.2 is commit c04579f (run 12, with the record of
+run 11). The views of releases 2.0 and 2.1 are in release/, release 1.3's
+in release/1.3/ and release 1.2's in release/1.2/. Figures that depend on
+the fake RAMs' typical-only timing views are estimates.
 
 2. Views
 ========
@@ -312,12 +312,11 @@ limits of that sign-off that the chip team must carry are listed below.
   block flat at FF, with ``ame.v`` and ``ame_ff.spef``, in the chip's hold
   sign-off. On the layouts of run 18 the router's extraction, OpenROAD's
   and sign-off's read hold at FF about 1 ps apart.
-* Level ``ame_1ghz`` is not signed off. The locked testbench's run
-  ``test=errors`` runs out of its own stimulus at 1.0 ns before the
-  register port's descriptor write, and it stands in tb/pending with the
-  coverage and mutant runs that stop on it. The same run passed at
-  1.176 ns in run 18's trial of level ``ame``, which measures coverage and
-  mutants on the same RTL and bench.
+* ``ame.gds``, ``ame_ss.spef`` and ``ame_ff.spef`` carry the date of their
+  build, so a rebuild gives other hashes than those of
+  release/manifest.txt. Run 22's GDS differed from run 20's in the date
+  fields of its library and structure records alone, and each SPEF in its
+  ``*DATE`` line alone.
 * The coupled timing check uses a fixed Miller factor (2 at SS, 0 at FF) on
   every coupled net alike, and no noise analysis was made.
 * Power and drop take the RAMs' power from Liberty and the specification's

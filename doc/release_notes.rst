@@ -2,7 +2,102 @@
 Redwing-AME dispatch engine: release notes
 ==========================================================
 
-1. Release 2.0
+1. Release 2.1
+==============
+
+Release 2.1 of ``ame`` signs off the 1 GHz grade. It is release 2.0's
+layout, RTL, constraints and hand-off views with a corrected testbench. One
+layout, built at 1 GHz, serves both speed grades: level ``ame`` signs it off
+at 850 MHz (1.176 ns) and level ``ame_1ghz`` at 1 GHz (1.0 ns), both under
+the ten-year long-life grade (*Redwing-AME dispatch engine: specification*,
+sections 1 and 8). For the chip nothing changes but the release number.
+
+Its record run, run 22, ``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder in a clean clone of commit 0190127, built the final DEF
+of release 2.0 (SHA-256 beginning 269f701d7c8d1c82) and gave SIGNOFF PASS
+at level ``ame`` and at level ``ame_1ghz``, with 29 checks passed at each
+and every figure of the record unchanged. Every own check passed.
+Release 2.1 is commit 9ad544f, which holds run 22's record. Its release
+run, run 23, ``make signoff SIGNOFF_FLAGS=--release`` from an empty build
+folder in a clean clone of that commit, built the same final DEF
+(SHA-256 beginning 269f701d7c8d1c82) and gave SIGNOFF PASS at level
+``ame`` and at level ``ame_1ghz`` under the release bars, with 30 checks
+passed at each (record 20 of 20 against run 22) and nothing pending. At
+both levels the own bench caught 30 of 30 mutants and covered 100% of
+lines and branches. Every own check passed, the stream and notification
+negatives included. Its sign-off lines are in
+runs/signoff/run23_summary.txt.
+
+The figures of release 2.1 are release 2.0's (section 5), from run 22,
+except the rows below, which release 2.0 could not give.
+
+==============================  ========================  =================  =================  ==========
+Figure                          Limit or goal             2.1, 850 MHz       2.1, 1 GHz         Run
+==============================  ========================  =================  =================  ==========
+Line and branch coverage        bars of the command       100% / 100%        100% / 100%        23
+Mutants, own bench              bars of the command       100%               100%               23
+Atomics, 24 entries             one every 2.7 cycles      2.664              2.664              22
+==============================  ========================  =================  =================  ==========
+
+2. Changes in release 2.1
+=========================
+
+* ``test=errors`` feeds each of its two full receive streams until the
+  commit's acknowledge, so the stream stays full through the register
+  reads and the commit at any core period. Its checks and bounds are
+  unchanged. At 1.0 ns release 2.0's stream of 500 messages ran dry before
+  the commit (design review, row F5).
+* A search of the testbench for other stimulus tied to the core period
+  changed three places: ``test=random`` counts its messages from the end of
+  its commits, ``test=core_reset`` blocks its target handler ahead of the
+  staging writes, and the stray host reads of ``test=core_reset`` and
+  ``test=test_mode`` name a slot other than the held notification's (*Run
+  21: receive streams of test=errors at every core period*, section 3).
+* ``test=core_reset`` and ``test=test_mode`` hold a notification into a
+  core reset on purpose, and fail when none is held. A mutant that leaves
+  ``host_ntf_valid`` high through a core reset was caught at 1.176 ns and
+  survived at 1.0 ns before (design review, row F6).
+* ``make stream-negative`` and ``make notification-negative`` show the new
+  and changed checks failing on bad copies of the RTL and of the
+  testbench, and run in ``make signoff``. ``make bench-depth24`` runs at
+  1.176 and 1.0 ns (specification, section 10.4).
+* tb/pending is taken out.
+
+3. Closed and open in release 2.1
+=================================
+
+Closed: level ``ame_1ghz``'s ``test=errors``, with the runs that stopped on
+it (gatesim, coverage, mutants), and the mutant of row F6 at 1.0 ns.
+
+Missed: the placed cells (55,195) exceed release 1.1's own target of
+55,000 by 195.
+
+Open, as in release 2.0 (section 7):
+
+* The router's extraction, OpenROAD's and sign-off's read hold at FF about
+  1 ps apart on one layout, and the cause was not isolated. The hold
+  margin inside the block, +4.4 ps at FF, leaves little for a chip's flat
+  timing (integration notes, section 9).
+* The flow's rule meant to hang the gates of argument banks 4 to 7 three
+  levels lower matched no instance, so it was taken out; bank 7's enable
+  meets setup at 1 GHz with its full lead (+46.9 ps on run 19's layout,
+  OpenROAD's timer with the chip's buses).
+* The equivalence tool's target proves the placed netlist only, and
+  sign-off's equiv and rtl checks judge the final netlist.
+
+New in release 2.1:
+
+* ``ame.gds``, ``ame_ss.spef`` and ``ame_ff.spef`` carry the date of their
+  build, so their hashes in release/manifest.txt change with every build.
+  Run 22's GDS differed from run 20's in the date fields alone and each
+  SPEF in its ``*DATE`` line alone.
+* The reference model takes a message with a descriptor on each side of an
+  open commit at its last beat, while the engine may dispatch an atomic
+  from its first argument beat, so such a message is reported as a stray
+  read. ``test=core_reset`` avoids the case. Run 21 lists this and the
+  other weaknesses that its search found (section 8 of that record).
+
+4. Release 2.0
 ==============
 
 Release 2.0 of ``ame`` is the 1 GHz grade. One layout, built at 1 GHz,
@@ -26,12 +121,12 @@ folder in a clean clone of that commit, built the same final DEF as run 19
 under the release bars with 30 checks passed (record 20 of 20). At level
 ``ame_1ghz`` it gave SIGNOFF FAIL with 26 passed (record 20 of 20, goals 7
 of 7), failing bench, coverage, mutants and gatesim on ``test=errors``
-alone, since the release bars do not accept tb/pending's rows (section 4).
+alone, since the release bars do not accept tb/pending's rows (section 7).
 Every own check passed (runs/signoff/run20_summary.txt). The builds that
 decided the layout's fixes are run 18 (*Run 18: closing the 1 GHz layout*).
 
 Only SIGNOFF PASS counts as signed off. While ``test=errors`` fails at
-level ``ame_1ghz`` (section 4), that level's verdict can be SIGNOFF OPEN at
+level ``ame_1ghz`` (section 7), that level's verdict can be SIGNOFF OPEN at
 best, so the 1 GHz grade of release 2.0 is not signed off, and the aim of
 SIGNOFF PASS at both levels with nothing pending is not met.
 
@@ -44,7 +139,7 @@ lock and fails at both levels (*Redwing-AME dispatch engine: design review*,
 row F2). Its views stay in release/1.3/, beside release 1.2's in
 release/1.2/.
 
-2. Figures of release 2.0
+5. Figures of release 2.0
 =========================
 
 The figures of both levels of release 2.0 (run 19) are listed below against
@@ -65,7 +160,7 @@ Host handlers, two beats        one every 2 cycles        2.000           2.000 
 Atomics, latency 62             one every 2 cycles        2.000           2.000              2.000
 Fetches, latency 62             one every 2 cycles        2.000           2.000              2.000
 Dispatch latency                at most 6 cycles          4 (1.2)         4                  4
-Mutants, own bench              bars of the command       100%            100%               stops (section 4)
+Mutants, own bench              bars of the command       100%            100%               stops (section 7)
 Placed cells                    at most 55,000            54,686 (1.2)    55,195 (missed)    55,195 (missed)
 Hold cells                      at most 3,500             1,896 (1.2)     2,191              2,191
 SLVT share                      at most 25%               5.3% (1.2)      9.5%               9.5%
@@ -75,9 +170,9 @@ Die area                        at most 31,887 um2        31,886 um2      31,886
 The placed cells and hold cells stand against release 1.1's own targets,
 which were set at 850 MHz. The placed cells miss theirs by 195 (0.4%): the
 1 GHz repair and the SLVT gate cells added buffers and resized cells, and
-the target was kept and is listed as missed (section 4).
+the target was kept and is listed as missed (section 7).
 
-3. Changes in release 2.0
+6. Changes in release 2.0
 =========================
 
 * The 1 GHz grade is built on one layout. Each mode's constraints take the
@@ -116,12 +211,12 @@ the target was kept and is listed as missed (section 4).
   (*Redwing-AME dispatch engine: integration notes*, section 8). Release
   1.3's views moved to release/1.3/.
 
-4. Closed and open in release 2.0
+7. Closed and open in release 2.0
 =================================
 
 Review rows F1 to F4 (design review) are answered by the changes above.
 The sign-off figures that they wait for are those of runs 19 and 20
-(sections 1 and 2).
+(sections 4 and 5).
 
 Open: level ``ame_1ghz``'s bench run ``test=errors`` fails, and the locked
 bench cannot pass it at 1 GHz. The run queues 500 one-beat messages and
@@ -149,9 +244,9 @@ The items below were left unchecked in run 18 and stay open.
 * The equivalence tool's target proves the placed netlist only, and
   sign-off's equiv and rtl checks judge the final netlist.
 
-The limits of release 1.2 (section 12) still hold.
+The limits of release 1.2 (section 15) still hold.
 
-5. Release 1.3
+8. Release 1.3
 ==============
 
 Release 1.3 of ``ame`` is ECO 1: atomic operation 14, reserved until release
@@ -170,7 +265,7 @@ the rebuilt ones), and every own check passed on both layouts
 (runs/run13_eco1.rst, runs/signoff/run15_summary.txt). Run 14 wrote the
 record, on the build of run 13 (runs/run13_eco1.rst).
 
-6. Figures of release 1.3
+9. Figures of release 1.3
 =========================
 
 The figures of level ``ame_eco1`` (run 14, repeated by run 15) are listed
@@ -191,8 +286,8 @@ Atomics, latency 62, 32 entries  one every 2 cycles      2.000        2.000
 Mutants, own bench               bars of the command     100%         100%
 ===============================  ======================  ===========  ===========
 
-7. Changes in release 1.3
-=========================
+10. Changes in release 1.3
+==========================
 
 * Operation 14 is a fetch: window check, scoreboard entry and tag, the word
   held until its response, a reply with status 0, the old value and the
@@ -208,8 +303,8 @@ Mutants, own bench               bars of the command     100%         100%
 * The testbench gains ``test=fetch`` and two port checks in every run (no
   write for a fetch, no access to a fetch's word before its response).
 
-8. Closed and open in release 1.3
-=================================
+11. Closed and open in release 1.3
+==================================
 
 Review rows E1 to E5 are closed by the tests and runs that they name, and E6
 by the fetch rate of 2.000. Closed: the release run (run 15). Open: the
@@ -221,10 +316,10 @@ does on release 1.2's final netlist (runs/run13_eco1.rst, section 5), so
 sign-off's equiv and rtl checks stand alone for it; the hold margin inside
 the block, +4.2 ps at FF, leaves little for a chip's flat timing, which can
 read it a few picoseconds worse (integration notes, section 9). The limits of
-release 1.2 (section 12) still hold.
+release 1.2 (section 15) still hold.
 
-9. Release 1.2
-==============
+12. Release 1.2
+===============
 
 Release 1.2 of ``ame`` is signed off with each SRAM taken at 3 mW or more in
 sign-off's static drop, as the specification's limits now add 2.9 mW to each
@@ -241,7 +336,7 @@ and gave SIGNOFF PASS under the release bars with 30 checks passed, its
 figures within run 11's record and the nine committed views equal to the
 rebuilt ones, and every own check passed (runs/signoff/run12_summary.txt).
 
-10. Figures of release 1.2
+13. Figures of release 1.2
 ==========================
 
 The figures of release 1.2 (run 11) are listed below against release 1.1.
@@ -270,7 +365,7 @@ Dispatch latency                 at most 6 cycles        4 cycles      4 cycles
 Release 1.1's goal of 25.0 mW held 0.6 mW a macro; the same budget is
 48.0 mW on the new figure (25.0 - 6.0 + 29.0).
 
-11. Changes in release 1.2
+14. Changes in release 1.2
 ==========================
 
 * The power goal is 48.0 mW on sign-off's figure, and the project's own SRAM
@@ -293,7 +388,7 @@ description and the constraints' budgets are unchanged. The Liberty views and
 the reference arrivals in the hand-off SDCs' headers changed with a few
 clock nets (integration notes, section 8).
 
-12. Closed and open in release 1.2
+15. Closed and open in release 1.2
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing
@@ -305,7 +400,7 @@ layout; paths, power and drop through the fake RAMs are estimates; LVS traces
 metal to the cells' pins; the coupled timing check uses a fixed Miller factor
 and no noise analysis.
 
-13. Release 1.1
+16. Release 1.1
 ===============
 
 Release 1.1 of ``ame`` takes back the cells and power that release 1.0 spent
@@ -317,7 +412,7 @@ build folder. Run 10 did so and gave SIGNOFF PASS under the release bars with
 committed views equal to the rebuilt ones, and every own check passed
 (runs/signoff/run10_summary.txt, runs/run08_release.rst).
 
-14. Figures of release 1.1
+17. Figures of release 1.1
 ==========================
 
 The figures of release 1.1 (run 10) are listed below against release 1.0.
@@ -341,7 +436,7 @@ Atomics, latency 62, 32 entries  one every 2 cycles    2.000        2.000
 Dispatch latency                 at most 6 cycles      4 cycles     4 cycles
 ===============================  ====================  ===========  ===========
 
-15. Changes in release 1.1
+18. Changes in release 1.1
 ==========================
 
 * Every SRAM macro's clock is gated by its chip enable. The macros are idle
@@ -360,7 +455,7 @@ The interface, the pins, the outline, the abstract and the constraints'
 budgets are unchanged. The reference arrivals in the hand-off SDCs' headers
 changed with the tree (integration notes, section 8).
 
-16. Closed and open in release 1.1
+19. Closed and open in release 1.1
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing
@@ -369,10 +464,10 @@ each gated SRAM at its Liberty power plus the locked 0.6 mW, below the 3 mW
 that the requirements set, and the locked limit can't be changed here. The
 project's ``make ir-sram`` took each SRAM at 3 mW in its place, until
 release 1.2 closed the item. The known
-limits of release 1.0 (section 20) still hold; the hold slack at FF is now
+limits of release 1.0 (section 23) still hold; the hold slack at FF is now
 +4.3 ps, the clock uncertainty and derates of the grade unchanged.
 
-17. Release 1.0
+20. Release 1.0
 ===============
 
 Release 1.0 of ``ame`` is the flat ASAP7 block of 218.7 x 145.8 um at
@@ -386,7 +481,7 @@ rebuilt ones, and every own check passed (runs/signoff/run06_summary.txt).
 Its views were in release/ and build/handoff/ and
 are described in the integration notes.
 
-18. Figures of release 1.0
+21. Figures of release 1.0
 ==========================
 
 The figures of the release are listed below. They come from run 5, whose
@@ -413,7 +508,7 @@ Line and branch coverage         bars of the command   100% / 100%
 Mutants, own bench               bars of the command   96.7% / 100%
 ===============================  ====================  ======================
 
-19. Changes of release 1.0 since run 4
+22. Changes of release 1.0 since run 4
 ======================================
 
 * A register-port reset no longer lets the next access take the
@@ -426,7 +521,7 @@ Mutants, own bench               bars of the command   96.7% / 100%
 * The committed views are proved equal to a fresh build by sign-off.
 * Clock-gate checkers and hazard covers are bound into the testbench.
 
-20. Closed and open at release 1.0
+23. Closed and open at release 1.0
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing

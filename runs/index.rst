@@ -228,6 +228,36 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows (each level)
      - 10,239
      - runs/signoff/run20_summary.txt
+   * - 21
+     - testbench of commits 0190127 and 63bbc0f, on the RTL of release 2.0
+     - bench at 0.8, 1.0, 1.176 and 1.5 ns, bad copies, mutants at both levels (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`run21_bench_fix`
+   * - 22
+     - release 2.1 (commit 0190127), record run, both levels
+     - sign-off of ame (PASS) and ame_1ghz (PASS), with record
+     - +107.4 (ame), +21.4 (ame_1ghz)
+     - 0
+     - +4.4
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,239
+     - runs/signoff/run22_summary.txt
+   * - 23
+     - release 2.1 (commit 9ad544f), release run, both levels
+     - sign-off under the release bars: ame PASS, ame_1ghz PASS, nothing pending
+     - +107.4 (ame), +21.4 (ame_1ghz)
+     - 0
+     - +4.4
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,239
+     - runs/signoff/run23_summary.txt
 
 The M7 jog on a clock trunk in the first build of release 1.1 (commit 57d0882)
 and the route stage rerun on a copy of its clock tree are recorded in
