@@ -429,6 +429,7 @@ include tb/tb.mk
 -include scripts/coupling.mk
 -include scripts/records.mk
 -include scripts/abstract.mk
+-include scripts/revision.mk
 
 #---------------------------------------------------------------------------
 # Clean

@@ -19,6 +19,7 @@
   "rtl/ame_reply_merge.sv",
   "rtl/ame_request_port.sv",
   "rtl/ame_reset_sync.sv",
+  "rtl/ame_revision.sv",
   "rtl/ame_rx.sv",
   "rtl/ame_scoreboard.sv",
   "rtl/ame_slot_list.sv",

@@ -380,7 +380,7 @@ of any value (access WC).
 =========  =================  ======  =========================================
 Address    Name               Access  Meaning
 =========  =================  ======  =========================================
-0x0000     ``ID``             RO      0x414D_4501
+0x0000     ``ID``             RO      device code and revision
 0x0004     ``CONFIG``         RO      bits 5:0 scoreboard entries
 0x0010     ``DESC_DATA0``     RW      staged descriptor bits 31:0
 0x0014     ``DESC_DATA1``     RW      staged descriptor bits 63:32
@@ -396,6 +396,20 @@ Address    Name               Access  Meaning
 
 A stray response is dropped. ``DESC_DATA`` registers hold their value through
 both resets.
+
+``ID`` reads 0x414D_4501 from reset on. Its fields are listed below.
+
+=====  ==============  ========  ==========================================
+Bits   Field           Value     Meaning
+=====  ==============  ========  ==========================================
+31:8   device code     0x414D45  constant
+7:4    base revision   0x0       revision of the base layers
+3:0    metal revision  0x1       revision of the metal layers
+=====  ==============  ========  ==========================================
+
+Each revision bit is driven by a tie cell, and a spare tie cell of the
+opposite value is kept for it, so a metal-only change can rewire the bit to
+the other cell without touching the base layers.
 
 6. Resets
 =========
