@@ -35,9 +35,9 @@ $(STAMPS)/$(1).hash: $(2) FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(SETTINGS)))
-$(eval $(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl release/1.3/ame.lef $(CONSTRAINTS) $(SETTINGS)))
+$(eval $(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/spares.tcl release/1.3/ame.lef $(CONSTRAINTS) $(SETTINGS)))
 $(eval $(call content_stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(CONSTRAINTS) $(SETTINGS)))
-$(eval $(call content_stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS) $(SETTINGS) $(wildcard tools/hooks/*.tcl)))
+$(eval $(call content_stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl flow/spares.tcl $(CONSTRAINTS) $(SETTINGS) $(wildcard tools/hooks/*.tcl)))
 $(eval $(call content_stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl $(CONSTRAINTS) $(BACK_END)))
 $(eval $(call content_stamp,route,$(BUILD)/5_cts.odb flow/route.tcl $(CONSTRAINTS) $(BACK_END)))
 $(eval $(call content_stamp,eco,$(BUILD)/6_route.odb flow/eco.tcl $(CONSTRAINTS) $(BACK_END)))
@@ -264,7 +264,13 @@ $(SCAN_CHAINS): $(BUILD)/8_final.odb flow/scan_chains.tcl constraints/ame_shift.
 	@mkdir -p $(PACKAGE)
 	SCAN_CHAINS=$@ $(LAYOUT) flow/scan_chains.tcl 2>&1 | tee $(PACKAGE)/ame_scan_chains.log
 
-handoff: views $(HANDOFF_SDCS) $(SCAN_CHAINS)
+SPARE_LIST      := $(PACKAGE)/ame_spare_cells.txt
+
+$(SPARE_LIST): $(BUILD)/8_final.odb flow/spare_list.tcl
+	@mkdir -p $(PACKAGE)
+	SPARE_LIST=$@ $(LAYOUT) flow/spare_list.tcl 2>&1 | tee $(PACKAGE)/ame_spare_cells.log
+
+handoff: views $(HANDOFF_SDCS) $(SCAN_CHAINS) $(SPARE_LIST)
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/8_final.gds          $(HANDOFF)/ame.gds
 	cp $(BUILD)/views/ame.lef        $(HANDOFF)/ame.lef
@@ -277,6 +283,7 @@ handoff: views $(HANDOFF_SDCS) $(SCAN_CHAINS)
 	cp $(HANDOFF_SDCS)               $(HANDOFF)/
 	cp constraints/grade.tcl         $(HANDOFF)/grade.tcl
 	cp $(PACKAGE)/ame_scan_chains.txt $(HANDOFF)/ame_scan_chains.txt
+	cp $(SPARE_LIST)                 $(HANDOFF)/ame_spare_cells.txt
 
 #---------------------------------------------------------------------------
 # Hand-off constraints check
@@ -348,6 +355,7 @@ RELEASE_FROM    := handoff
 RELEASE_VIEWS   := ame.lef:final:release ame_ss.lib:views:release ame_ff.lib:views:release \
                    $(addsuffix .sdc:handoff:release,$(HANDOFF_NAMES)) \
                    grade.tcl:handoff:release ame_scan_chains.txt:handoff:release \
+                   ame_spare_cells.txt:handoff:release \
                    ame.v:final:build ame.gds:gds:build ame.spef:final:build \
                    ame_ss.spef:views:build ame_ff.spef:views:build
 
