@@ -86,6 +86,16 @@ models serves both speed grades, because the grade's derates are the same
 at both and a model holds no clock period. The chip times it against the
 period of its own grade.
 
+The GDS is written with zero dates in its library and structure records,
+and the two coupled SPEFs with an empty ``*DATE ""`` line, as the layout
+tool writes ``ame.spef``. The manifest hashes then rebuild exactly for all
+views. Two builds from the same commit, each from an empty build folder,
+gave the same SHA-256 for each of the 18 views. Their GDS equals release
+2.1's with the dates zeroed, and each coupled SPEF equals release 2.1's
+with the date line emptied. Release 2.1's manifest was written from dated
+files, so its hashes of ``ame.gds``, ``ame_ss.spef`` and ``ame_ff.spef``
+are the only ones that no later build gives.
+
 3. Pins
 =======
 
@@ -312,11 +322,6 @@ limits of that sign-off that the chip team must carry are listed below.
   block flat at FF, with ``ame.v`` and ``ame_ff.spef``, in the chip's hold
   sign-off. On the layouts of run 18 the router's extraction, OpenROAD's
   and sign-off's read hold at FF about 1 ps apart.
-* ``ame.gds``, ``ame_ss.spef`` and ``ame_ff.spef`` carry the date of their
-  build, so a rebuild gives other hashes than those of
-  release/manifest.txt. Run 22's GDS differed from run 20's in the date
-  fields of its library and structure records alone, and each SPEF in its
-  ``*DATE`` line alone.
 * The coupled timing check uses a fixed Miller factor (2 at SS, 0 at FF) on
   every coupled net alike, and no noise analysis was made.
 * Power and drop take the RAMs' power from Liberty and the specification's
