@@ -54,15 +54,18 @@ proc spare_blocked {floor x y} {
     return 0
 }
 
-# Nearest row space outside the blocking macro, by the four sides of its halo
+# Nearest row space outside the blocking macro, by the four sides of its
+# halo. A point moved north or south stands clear of the halo by the
+# group's two rows, since the rows beside a halo are cut short.
 proc spare_free_point {floor x y} {
-    set step 0.01
+    set step  0.01
+    set clear $::spare_row_clearance
     set best {}
     foreach box [dict get $floor macros] {
         lassign $box x0 y0 x1 y1
         if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
         foreach candidate [list [list [expr {$x0 - $step}] $y] [list [expr {$x1 + $step}] $y] \
-                                [list $x [expr {$y0 - $step}]] [list $x [expr {$y1 + $step}]]] {
+                                [list $x [expr {$y0 - $clear}]] [list $x [expr {$y1 + $clear}]]] {
             lassign $candidate px py
             if {[spare_blocked $floor $px $py]} continue
             set distance [expr {abs($px - $x) + abs($py - $y)}]
@@ -251,6 +254,10 @@ proc spare_place_group {group x y clock} {
             error "spares: no row room for group $group at $x $y"
         }
         lassign $spot left orient
+        set offset [expr {abs(($left + $width / 2) / double($dbu) - $x) + abs([lindex $used end] / double($dbu) - $y)}]
+        if {$offset > $::spare_max_offset} {
+            error [format "spares: group %d lands %.2f um from its point %.2f %.2f" $group $offset $x $y]
+        }
         foreach pair $half {
             lassign $pair name master_name
             set master [$db findMaster $master_name]
