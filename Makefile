@@ -204,6 +204,9 @@ ci:
 	step flow               $(MAKE) --no-print-directory ci-flow; \
 	step check-placed       $(MAKE) --no-print-directory check-placed; \
 	step check-placed-fails $(MAKE) --no-print-directory check-placed-fails; \
+	step spares             $(MAKE) --no-print-directory check-spares check-spares-fails; \
+	step revision           $(MAKE) --no-print-directory check-revision-netlist check-revision-netlist-fails \
+	                            REVISION_NETLIST=$(BUILD)/4_place.v; \
 	step equiv              $(MAKE) --no-print-directory equiv; \
 	step equiv-fails        $(MAKE) --no-print-directory equiv-fails; \
 	step early              partial ame build/signoff_early --early $(BUILD)/4_place.def; \
@@ -394,6 +397,9 @@ signoff:
 	  exit $$status ) & signoff_lane=$$!; \
 	( status=0; \
 	  run backend-checks    $$checks -k backend-checks trunk-guard || status=1; \
+	  run spares            $$checks check-spares check-spares-final check-spares-fails || status=1; \
+	  run revision          $$checks check-revision-netlist check-revision-netlist-fails \
+	                            REVISION_NETLIST=$(BUILD)/views/ame.v || status=1; \
 	  run abstract          $$checks check-abstract check-abstract-fails || status=1; \
 	  run coupled-timing    $$checks coupled-timing || status=1; \
 	  run handoff-sdc       $$checks check-handoff-sdc || status=1; \
@@ -413,9 +419,16 @@ signoff:
 # Picture
 #---------------------------------------------------------------------------
 
-.PHONY: picture
+.PHONY: picture picture-spares
 
 picture: doc/ame_placed.png
+
+picture-spares: doc/ame_spares.png
+
+# The final placement with the spare groups and the revision pairs marked
+doc/ame_spares.png: $(BUILD)/8_final.odb scripts/spare_picture.py
+	$(PYTHON_KLAYOUT) scripts/spare_picture.py --def $(BUILD)/8_final.def \
+	    $(addprefix --lef ,$(KIT_LEFS)) --out $@
 
 doc/ame_placed.png: $(BUILD)/4_place.odb
 	@printf '%s\n' \
@@ -438,6 +451,7 @@ include tb/tb.mk
 -include scripts/records.mk
 -include scripts/abstract.mk
 -include scripts/revision.mk
+-include scripts/spares.mk
 
 #---------------------------------------------------------------------------
 # Clean
