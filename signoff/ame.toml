@@ -178,6 +178,10 @@ built     = "build/handoff/grade.tcl"
 committed = "release/ame_scan_chains.txt"
 built     = "build/handoff/ame_scan_chains.txt"
 
+[[rebuilt]]
+committed = "release/ame_spare_cells.txt"
+built     = "build/handoff/ame_spare_cells.txt"
+
 #---------------------------------------------------------------------------
 # Goals
 #---------------------------------------------------------------------------
