@@ -566,21 +566,27 @@ item "spare flip-flops" {
                            && [string match SDF* [[$stop getMaster] getName]] && $pin eq "QN")}]
             set qn [pin_net $inst QN]
             lassign [expr {$qn eq "NULL" ? {{} {}} : [trace_forward $qn]}] ends strays
-            if {!$fed || [llength $ends] != 1 || [llength $strays]} {
+            # Spares close their chain: the next scan input is a spare's or
+            # the scan output
+            set next  [lindex $ends 0]
+            set tail  [expr {[string match scan_out* $next] || [string match spare_*/SI $next]}]
+            if {!$fed || [llength $ends] != 1 || [llength $strays] || !$tail} {
                 dict incr faults chain
                 if {!$fed} {
                     lappend offenders "$full SI [expr {$stop eq "undriven" ? "undriven" : "not fed by a scan output"}]"
                 } elseif {[llength $strays]} {
                     lappend offenders "$full QN also drives [lindex $strays 0]"
-                } else {
+                } elseif {[llength $ends] != 1} {
                     lappend offenders "$full QN reaches [llength $ends] scan inputs or outputs"
+                } else {
+                    lappend offenders "$full QN feeds the working scan input $next"
                 }
             }
         }
     }
     set wanted [expr {2 * [dict size $plan]}]
     judge "spare flip-flops" [expr {![llength $offenders] && $count == $wanted}] \
-        [format "%d of %d: D untied %d, off an ungated leaf of their clock %d, off %s %d, off a chain %d" \
+        [format "%d of %d: D untied %d, off an ungated leaf of their clock %d, off %s %d, off a chain or its end %d" \
             $count $wanted [dict get $faults data] [dict get $faults clock] $place_scan_enable \
             [dict get $faults enable] [dict get $faults chain]] $offenders
 }

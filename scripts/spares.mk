@@ -34,6 +34,7 @@ SPARES_FAULTS   := moved_group:FAIL.spare.groups.as.planned:.*group.$(SPARES_GRO
                    missing_cell:FAIL.spare.count.and.mix:.*spare_$(SPARES_GROUP)_nand2_1.missing \
                    loaded_output:FAIL.spare.gate.outputs:.*spare_$(SPARES_GROUP)_nand2_0/Y.drives \
                    off_chain:FAIL.spare.flip-flops:.*spare_$(SPARES_GROUP)_sdfh_0.SI.undriven \
+                   mid_chain:FAIL.spare.flip-flops:.*spare_$(SPARES_GROUP)_sdfh_0.QN.feeds.the.working.scan.input \
                    gated_leaf:FAIL.spare.flip-flops:.*spare_$(SPARES_GROUP)_sdfh_1.CLK.behind.the.clock.gate \
                    pair_apart:FAIL.revision.pairs:.*bit.$(SPARES_BIT).cells.not.abutting \
                    wrong_cell:FAIL.revision.pairs:.*bit.$(SPARES_BIT).on.u_[a-z]+,.the.value

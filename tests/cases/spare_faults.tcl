@@ -125,6 +125,32 @@ switch $fault {
         }
         [$flop findITerm SI] disconnect
     }
+    mid_chain {
+        set flop [spare sdfh_0]
+        set feed [[$flop findITerm SI] getNet]
+        set out  [[$flop findITerm QN] getNet]
+        if {$feed eq "NULL" || $out eq "NULL"} { error "[$flop getName] is on no chain" }
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal]} { reconnect $iterm $feed }
+        }
+        foreach bterm [$out getBTerms] {
+            $bterm disconnect
+            $bterm connect $feed
+        }
+        set working NULL
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+            set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match SDF* [[[$driver getInst] getMaster] getName]]} {
+                set working $inst
+                break
+            }
+        }
+        if {$working eq "NULL"} { error "no working flip-flop fed straight by another" }
+        reconnect [$flop findITerm SI] [[$working findITerm SI] getNet]
+        reconnect [$working findITerm SI] $out
+        puts "[$flop getName] moved ahead of [$working getName]"
+    }
     gated_leaf {
         set flop [spare sdfh_1]
         set gated NULL
