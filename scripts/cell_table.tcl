@@ -41,6 +41,10 @@ foreach {line master name} [regexp -all -inline -line {^\s*(\w+)\s+(\\\S+|\w\S*)
         continue
     }
     dict set synthesized [plain [string trimleft $name \\]] 1
+    if {[string match *u_revision.* $name]} {
+        dict incr synth_kinds revision
+        continue
+    }
     switch -regexp -- $master {
         {^(DFF|SDF)} { dict incr synth_kinds flip-flop }
         {^ICG}       { dict incr synth_kinds clock-gate }
@@ -122,6 +126,8 @@ proc kind_of {inst} {
             return ""
         }
     }
+    if {[string match spare_* $name]}       { return spare }
+    if {[string match *u_revision.* $name]} { return revision }
     if {[regexp {^(DFF|SDF)} $cell]} { return flip-flop }
     if {[regexp {^ICG} $cell]}       { return clock-gate }
     if {[regexp {^TIE} $cell]}       { return tie }
@@ -196,14 +202,28 @@ foreach {kind label} $placed_kinds {
     incr placed [count $counts $kind]
     incr placed_kept [count $kept $kind]
 }
-table_row "placed cells" $synth_total $placed $placed_kept
+set synth_other [expr {$synth_total - [count $synth_kinds revision]}]
+table_row "placed cells" $synth_other $placed $placed_kept
+
+# Spare and revision cells stand apart from the target of placed cells
+set spare_kinds {
+    spare          "spare cells"
+    revision       "revision tie cells"
+}
+set all_placed $placed
+foreach {kind label} $spare_kinds {
+    table_row $label [count $synth_kinds $kind] [count $counts $kind] [count $kept $kind]
+    incr all_placed [count $counts $kind]
+}
+table_row "placed cells with spares" $synth_total $all_placed ""
 foreach {kind label} $other_kinds {
     table_row $label "" [count $counts $kind] ""
 }
 table_row "all instances" "" [llength [$block getInsts]] ""
 
-puts [format "cell_table: %d placed cells, %d synthesized; %d synthesized names remain, %d are gone" \
-          $placed $synth_total $placed_kept [expr {$synth_total - $placed_kept}]]
+puts [format "cell_table: %d placed cells and %d spare and revision cells, %d synthesized; %d synthesized names remain, %d are gone" \
+          $placed [expr {$all_placed - $placed}] $synth_total [expr {$placed_kept + [count $kept revision]}] \
+          [expr {$synth_total - $placed_kept - [count $kept revision]}]]
 
 #---------------------------------------------------------------------------
 # Targets
