@@ -355,3 +355,57 @@ testbench alone.
      - A mutant that leaves ``host_ntf_valid`` high through a core reset was caught at 1.176 ns and survived at 1.0 ns, because a notification stood held at the reset's first edge only by luck of the traffic.
      - ``test=core_reset`` and ``test=test_mode`` offer a notification under ``host_ntf_hold`` before a core reset and fail with 'bench: no notification held at the core reset' unless one is held at that edge.
      - Run 21: the mutant fails ``test=core_reset`` at 0.8, 1.0, 1.176 and 1.5 ns; the new check fails at 1.0 ns on a copy of the testbench that queues no message. Sign-off's mutant check at both levels in run 23.
+
+7. Findings on the spare cells and revision field
+=================================================
+
+The plan of the spare cell groups and the revision field (specification,
+section 12) was reviewed before the layout was built. The findings below
+are fixed in the specification and the flow, and each row names the check
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP1
+     - high
+     - Spare flip-flops with a tied clock stop the placement stage's constraint check, which fails on unclocked register pins. Clocked later by an ECO from the nearest leaf, most of them would take a gated clock, and the clock tree that a metal-only change must keep would change.
+     - The spare flip-flops are ordinary sinks on an ungated leaf. Their CLK joins the ``clk`` or ``reg_clk`` port net at the floorplan, and the clock tree builds and balances them (specification 12.4).
+     - The placement stage passes with the spares in. The spare check's flip-flop item requires every spare's CLK on an ungated leaf of its clock. The clock and power checks of sign-off at both levels (runs 25 to 27).
+   * - SP2
+     - high
+     - Spare scan cells off the chains fail the chain stitching's count, which compared the chains with the swapped flip-flops, and fail the scan description, the shift simulation and the scan enable timing. A spare taken into use would be untested.
+     - The spares are stitched with SE on ``scan_en`` and counted with every scan cell. The stitching count now compares the chains with every SDF cell of the block (specification 12.4).
+     - The shift simulation through every chain (``make scan-shift``) and sign-off's ``rebuilt`` check at both levels (runs 25 to 27).
+   * - SP3
+     - medium
+     - On a coarser grid reach failed in the rows above the bank row, and the plan understated the area of a group.
+     - Bank-channel points beyond one in a grid row move north of the bank row, the clash rule does not depend on the order of processing, reach is measured to every cell of the nearest complete group, and the area is restated at 2.45 um2 a group (specification 12.2 and 12.3).
+     - The spare check's reach item, seen failing on run 24's first layout (28.4 um beside the reply queue, where groups had been pushed off their points) and on a bad copy with the south-east groups moved away.
+   * - SP4
+     - medium
+     - Nothing kept a revision pair together, so the spare tie cell of a bit could land far from the gate that it must reach, and synthesis could fold the constant into the read multiplexer.
+     - After global placement each pair is placed in adjacent sites beside its gate and fixed. Synthesis keeps the 16 cells and the 8 nets (specification 12.5).
+     - The revision netlist check, and the spare check's revision item, seen failing on a bit connected to the wrong cell. The bench's read of ``ID`` (0x414D_4501). Runs 25 to 27.
+   * - SP5
+     - medium
+     - No spare cell was a hold cell, so a hold miss found after the base layers are fixed had no delay cell to take.
+     - ``HB2xp67`` and ``HB4xp67`` in every group (specification 12.1).
+     - The spare check's mix item.
+   * - SP6
+     - medium
+     - A 24 um pitch fails reach even in open rows once reach is measured to the farthest cell of a group. A spare exception in the ECO's ``[frozen]`` table would hide a base-layer change.
+     - The 11 x 7 grid, 19.49 x 20.21 um (specification 12.2). The ECO keeps ``base_layers`` and ``placement`` frozen with no spare exception.
+     - The spare check's reach item. The ECO's own table belongs to the next release and is not covered here.
+   * - SP7
+     - medium
+     - Found in run 24's build of commit edbca7e. The clock tree stage ordered every chain again by clock leaf and kept only its first and last cell in place, so in the final database 39 of the 126 spare flip-flops fed a working flip-flop's scan input, while none did after placement. A spare ahead of a working register left that register undecided in sign-off's equiv check in trial A.
+     - The tree stage orders a chain's working cells and then its spare flip-flops, each by leaf (commit da432a7). The spare check's flip-flop item requires the next scan input after a spare to be another spare's or the scan output (commit c421274).
+     - The spare check on the final database, which fails on run 24's final database (39 spares) and on a bad copy with a spare moved ahead of a working flip-flop, and passes on run 25's. Sign-off's equiv check at both levels.
+

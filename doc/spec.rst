@@ -905,3 +905,225 @@ goal ``bench_fetch_cycles_per_op``), and a core reset with fetches in flight
 and a fetch whose header handshake falls in the first cycle after the reset
 ends. Each fetch check is seen to fail on its bad copy of the RTL
 (section 10.4).
+
+12. Spare cells and revision field
+==================================
+
+A metal-only change keeps every cell of the base layers and may only rewire
+them. Spare cell groups spread over the core and a revision field built from
+tie cells therefore allow a late fix, marked in the ``ID`` register, without
+new base layers.
+
+12.1 Spare group
+----------------
+
+A spare group holds 20 kit cells in two adjacent rows, 4.43 um of the lower
+row and 4.64 um of the upper, 9.07 um of row and 2.45 um2 in all. Its cells
+are listed below, with the tie cell of the group that holds their inputs.
+Every cell is LVT except ``inv_1``, which is SLVT.
+
+===========  =======================  ======  ===========  =======================  ======
+Lower row    Kit cell                 Inputs  Upper row    Kit cell                 Inputs
+===========  =======================  ======  ===========  =======================  ======
+``sdfh_0``   ``SDFHx1_ASAP7_75t_L``   D low   ``sdfh_1``   ``SDFHx1_ASAP7_75t_L``   D low
+``inv_0``    ``INVx2_ASAP7_75t_L``    low     ``inv_1``    ``INVx2_ASAP7_75t_SL``   low
+``buf_0``    ``BUFx2_ASAP7_75t_L``    low     ``buf_1``    ``BUFx4_ASAP7_75t_L``    low
+``nand2_0``  ``NAND2x1_ASAP7_75t_L``  low     ``nor2_0``   ``NOR2x1_ASAP7_75t_L``   high
+``nand2_1``  ``NAND2x1_ASAP7_75t_L``  low     ``nor2_1``   ``NOR2x1_ASAP7_75t_L``   high
+``and2_0``   ``AND2x2_ASAP7_75t_L``   low     ``or2_0``    ``OR2x2_ASAP7_75t_L``    high
+``aoi22_0``  ``AOI22x1_ASAP7_75t_L``  low     ``oai22_0``  ``OAI22x1_ASAP7_75t_L``  high
+``xor2_0``   ``XOR2x1_ASAP7_75t_L``   low     ``xnor2_0``  ``XNOR2x1_ASAP7_75t_L``  high
+``hold_0``   ``HB2xp67_ASAP7_75t_L``  low     ``hold_1``   ``HB4xp67_ASAP7_75t_L``  low
+``tielo_0``  ``TIELOx1_ASAP7_75t_L``  none    ``tiehi_0``  ``TIEHIx1_ASAP7_75t_L``  none
+===========  =======================  ======  ===========  =======================  ======
+
+Each cell is named ``spare_<group>_<cell>`` (``spare_17_nand2_0`` is the
+first NAND of group 17), and the group's tie nets ``spare_<group>_low`` and
+``spare_<group>_high``. The inputs of ``nor2_0``, ``nor2_1``, ``or2_0``,
+``oai22_0`` and ``xnor2_0``, 12 pins, are on the group's ``tiehi_0``. Every
+other gate input and the D pins of both flip-flops, 20 pins, are on its
+``tielo_0``. Gate outputs are left open. The tie cells and the gates are
+fixed and dont_touch. The flip-flops are fixed but not dont_touch, because
+the clock tree must be free to connect them (section 12.4).
+
+12.2 Grid
+---------
+
+The groups stand on a grid derived from the outline and the macros. The
+core is the die of 218.7 x 145.8 um less the 2.16 um margin on each side,
+214.38 x 141.48 um. Eleven columns and seven rows give a pitch of 19.49 um
+across and 20.21 um up, and 77 grid points. The point of column i and row j
+(both from 0) lies at x = core_x + (i + 0.5) x 19.49 um and y = core_y +
+(j + 0.5) x 20.21 um, and its group is number 11 j + i, so the groups are
+numbered row by row from the south-west corner.
+
+The rules below take the points off the macros and apart, in this order.
+
+1. A point on a macro or its 2.0 um halo moves to the nearest row space
+   outside them, across the nearest of the four sides of the blocking halo
+   by Manhattan distance. A point moved north or south stands 1 um clear of
+   the halo, because the rows that touch a halo are cut short.
+2. Between the south-row argument banks lie four bank channels, numbered
+   0 to 3 from the west, with 10 um of row each inside the halos. In each
+   channel one group of each grid row stays, the one nearest its own grid
+   point. Any other point that falls in the same channel and grid row moves
+   north to the first row above the bank row's halo (44.16 + 2.0 um), at its
+   own grid x where that is free.
+3. The points are ranked by their shift from their own grid point, ties by
+   group number, and a point is kept only when no point kept before it lies
+   within 12 um (Euclidean). The result does not depend on the order in
+   which the points are processed.
+
+On this floorplan 63 of the 77 points remain, groups 1, 3, 6, 8 to 12, 14,
+17, 19 to 21, 23 to 32, 34 to 43, 45 to 53 and 56 to 76. The floorplan stage
+places each group in two adjacent rows at its point and fixes every cell
+before global placement, so placement, repair and the clock tree work
+around the groups. The stage stops if a group lands more than 6 um from its
+point. The 63 groups hold 1,260 cells with 154 um2 of area, 1.6% of the
+placed cell area (about 9,690 um2 of standard cells in run 24's build of
+commit edbca7e). Release 1.1's target of 55,000 placed cells
+applies to every other cell, and the spare cells and the 16 revision cells
+(section 12.5) are counted in rows of their own.
+
+12.3 Reach and regions
+----------------------
+
+Every row site of the core must lie within 25 um, by Manhattan distance, of
+every cell of at least one complete group, so that a fix anywhere finds a
+whole group close by. In run 25 (the layout of commit 86779f5) the spare
+check found the worst site 23.44 um from the farthest cell of its nearest
+complete group, on the placed and on the final database.
+
+Each region below must also hold the centre of a complete group. The
+regions are boxes derived from the floorplan and the pins.
+
+=====================  ==============================================  ==========================
+Region                 Box                                             Logic
+=====================  ==============================================  ==========================
+Bank channels 0 to 3   each channel between the bank halos, from the   bank write lanes, enables
+                       core's south edge to the top of the bank row    and read capture, the
+                                                                       register port in channel 1
+North                  across the north-edge pins, from the core's     scoreboard and atomic unit
+                       north edge 30 um down
+West                   over the height of the ``rx_*`` pins, from the  receive stage and dispatch
+                       first row east of the descriptor table's halo
+                       to 45 um east of the core's west edge
+East                   over the height of the ``reply_*`` pins,        reply generator
+                       across the 35 um west of the reply queue's
+                       halo
+=====================  ==============================================  ==========================
+
+12.4 Spare flip-flops
+---------------------
+
+The two flip-flops of a group are clocked sinks and scan cells like every
+other register. At the floorplan their CLK joins the net of the ``clk``
+port, so the clock tree builds and balances them as ungated sinks. Groups 3
+and 14 stand in bank channel 1 (between banks 2 and 3, x 68.32 to 78.32 um),
+among the register port's registers, and their four flip-flops are on
+``reg_clk``. The other 122 are on ``clk``. SE is on ``scan_en``, so the scan
+enable's buffer tree covers them, and D is tied low.
+
+Placement stitches the spare flip-flops into the chains with every other
+scan cell. Each chain holds its working cells first and its spare
+flip-flops last, both in the same location order, so the QN of a spare
+drives only the next spare's SI or the chain's ``scan_out`` port. The clock
+tree stage orders every chain again by clock leaf (section 7). It orders
+the working cells and then the spare flip-flops, each by leaf, so the
+spares still close their chains in the final database. A spare that fed a
+working register's scan input left that register's next state undecided in
+sign-off's equiv check (trial A, section 12.7). The chains of run 25's final
+database are listed below.
+
+===========  ======  =============  ======================================
+Clock        Chains  Cells a chain  Spare flip-flops
+===========  ======  =============  ======================================
+``clk``      16      1,011          122 in all, 4 to 18 a chain, at its end
+``reg_clk``  1       91             4, after the 87 working cells
+===========  ======  =============  ======================================
+
+12.5 Revision field
+-------------------
+
+Bits 7:4 of ``ID`` hold the base revision (0) and bits 3:0 the metal
+revision (1), so ``ID`` reads 0x414D_4501 (*Redwing-AME dispatch engine:
+interface*, section 5). Each of the eight bits comes from a pair of tie
+cells in ``ame_revision``, a ``TIEHIx1_ASAP7_75t_L`` (``u_high``) and a
+``TIELOx1_ASAP7_75t_L`` (``u_low``) under ``g_bit[k].g_tie``. Only the cell
+of the bit's current value drives ``u_registers.revision[k]``, and the
+other's output is open. Both cells keep their names for either value.
+Synthesis keeps the 16 cells and the 8 nets (dont_touch), and the nets feed
+AO32, AO222 and AO221 gates of the register read multiplexer.
+
+After global placement each pair is placed in adjacent sites beside the
+first gate that its connected cell drives, found from the tie net's loads,
+with the connected cell nearer the gate. Both cells are fixed before
+legalization, so the pair stays together and either cell reaches the gate
+with a short wire.
+
+12.6 Metal-only changes
+-----------------------
+
+A metal-only change uses the spare resources as listed below. Every cell
+keeps its place, and the base layers do not change.
+
+=================  ===========================================  ==============================
+Resource           Rewired                                      Kept
+=================  ===========================================  ==============================
+Spare gate         inputs taken off the group's tie net and     the tie cells and their other
+                   put on the new nets, output connected to     loads
+                   its loads
+Hold cell          input taken off ``tielo_0`` and put on the   the same
+                   net that misses hold, output to its loads
+Spare flip-flop    D and the functional load of QN only         CLK on its ungated leaf, SE on
+                                                                ``scan_en``, SI, and QN's
+                                                                scan load (the next SI or
+                                                                ``scan_out``)
+Revision pair      the bit's net moved from one tie cell to     the base revision, bits 7:4
+                   the other, the metal revision counted up
+=================  ===========================================  ==============================
+
+A used spare flip-flop stays on its chain, so scan tests it with the rest.
+The metal revision counts up at each metal-only change, and going from 1 to
+2 moves bits 0 and 1.
+
+12.7 Choice and trials
+----------------------
+
+The groups are added in the floorplan stage and not in the RTL. Their count
+and places follow from the floorplan, so an RTL wrapper would carry the
+floorplan into the RTL, and no configuration entry was needed. The choice
+rests on the trials of run 24 below, made on release 2.1's own databases
+before the layout was built.
+
+=====  ==========================================  ===============================================
+Trial  Change                                      Sign-off and flow results
+=====  ==========================================  ===============================================
+A      two spare groups added to the placed and    structure PASS, equiv ERROR "1 of 16152
+       final databases only, spare flip-flops in   registers' next states are undecided:
+       the middle of a chain                       spare_1_sdfh_1" (the spare whose QN fed a
+                                                   working flip-flop's SI), rtl PASS with a note
+                                                   that one compare point rests on random
+                                                   cycles, gatesim PASS 24/24. The flow's own
+                                                   equivalence run proved the placed netlist
+                                                   equivalent.
+A2     as A, with the spares at a chain's end      equiv, rtl and gatesim PASS. Structure failed
+                                                   on a fault of the trial script, which hung the
+                                                   spares on the scan output's port-buffer net.
+B      a spare group behind an RTL wrapper         synthesis dropped all 8 wrapper cells without
+                                                   a message until they were set dont_touch, then
+                                                   structure, equiv, rtl and gatesim PASS
+=====  ==========================================  ===============================================
+
+Run 24 also built the flow with the spare groups and the revision pairs
+(commit edbca7e), whose final database passed sign-off's structure, equiv
+and rtl checks. The final timing of that build and of run 25 is listed
+below in ps beside that of release 2.1's layout (run 23), all from the
+final stage's report at 1 GHz.
+
+=====================  ===========  =================  =================
+Worst slack            Run 23       Run 24, edbca7e    Run 25, 86779f5
+=====================  ===========  =================  =================
+Setup at SS            +20.5        +20.4              +28.1
+Hold at FF             +6.1         +6.0               +6.0
+=====================  ===========  =================  =================
