@@ -70,6 +70,8 @@ View                           In release/    Content
 ``ame_shift_1ghz_ff.sdc``      yes            the same with the FF numbers, for hold
 ``grade.tcl``                  yes            the long-life grade, sourced after the clocks
 ``ame_scan_chains.txt``        yes            scan chains: ports, clock, length, order, polarity
+``ame_spare_cells.txt``        yes            spare cells and revision cells for metal-only
+                                              changes (section 10)
 ``ame.gds``                    hash only      layout, with the kit's cells and the RAMs' abstracts
 ``ame.v``                      hash only      gate netlist with scan and the clock tree
 ``ame.spef``                   hash only      parasitics of the routed block alone
@@ -89,12 +91,12 @@ period of its own grade.
 The GDS is written with zero dates in its library and structure records,
 and the two coupled SPEFs with an empty ``*DATE ""`` line, as the layout
 tool writes ``ame.spef``. The manifest hashes then rebuild exactly for all
-views. Two builds from the same commit, each from an empty build folder,
-gave the same SHA-256 for each of the 18 views. Their GDS equals release
-2.1's with the dates zeroed, and each coupled SPEF equals release 2.1's
-with the date line emptied. Release 2.1's manifest was written from dated
-files, so its hashes of ``ame.gds``, ``ame_ss.spef`` and ``ame_ff.spef``
-are the only ones that no later build gives.
+views. Two builds of release 2.1's layout from the same commit, each from
+an empty build folder, gave the same SHA-256 for each of its 18 views, and
+the record and release runs of release 2.2 (runs 27 and 28) gave the hashes
+of its manifest for all 19 views. Release 2.1's manifest was written from
+dated files, so its hashes of ``ame.gds``, ``ame_ss.spef`` and
+``ame_ff.spef`` are the only ones that no later build gives.
 
 3. Pins
 =======
@@ -333,3 +335,119 @@ limits of that sign-off that the chip team must carry are listed below.
   64-cycle latency, one every 2.062 cycles
   (workload run of the bench in sign-off, level ``ame``). Rates are stated
   in cycles, the same at both speed grades (specification, section 1).
+
+10. Spare cells and metal-only changes
+======================================
+
+The block carries 63 spare cell groups and a revision field made of tie
+cells, so that a late fix can be made in the metal layers alone and marked
+in the ``ID`` register (specification, section 12). Every spare cell is
+placed and fixed, and a metal-only change keeps every cell where it is.
+
+The groups stand on a grid of 11 columns and 7 rows over the core, at a
+pitch of 19.49 um across and 20.21 um up. Group 11 j + i belongs to the
+grid point of column i and row j, counted from the south-west corner. A
+point that fell on a macro or its halo moved to the nearest free rows, a
+second point in a bank channel moved north of the bank row, and of two
+points within 12 um only the one nearer its grid point was kept. Groups 1,
+3, 6, 8 to 12, 14, 17, 19 to 21, 23 to 32, 34 to 43, 45 to 53 and 56 to 76
+remain. Each bank channel, the scoreboard and atomic region under the north
+pins, the receive and dispatch region in the west and the reply generator
+in the east hold at least one group. Every row site lies within 25 um
+(Manhattan) of every cell of some complete group, and the worst site is
+23.44 um from its nearest group (the spare check of run 25, on the placed
+and the final database).
+
+A group holds 20 cells in two adjacent rows, all LVT but ``inv_1``, which
+is SLVT. They are listed below.
+
+=============================================  ==============================================
+Cells                                          Kit cells
+=============================================  ==============================================
+``sdfh_0``, ``sdfh_1``                         ``SDFHx1_ASAP7_75t_L``, two scan flip-flops
+``inv_0``, ``inv_1``                           ``INVx2_ASAP7_75t_L``, ``INVx2_ASAP7_75t_SL``
+``buf_0``, ``buf_1``                           ``BUFx2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``
+``nand2_0``, ``nand2_1``                       ``NAND2x1_ASAP7_75t_L``
+``nor2_0``, ``nor2_1``                         ``NOR2x1_ASAP7_75t_L``
+``and2_0``, ``or2_0``                          ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+``aoi22_0``, ``oai22_0``                       ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+``xor2_0``, ``xnor2_0``                        ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+``hold_0``, ``hold_1``                         ``HB2xp67_ASAP7_75t_L``, ``HB4xp67_ASAP7_75t_L``
+``tielo_0``, ``tiehi_0``                       ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+=============================================  ==============================================
+
+Each cell is named ``spare_<group>_<cell>`` (for example
+``spare_17_nand2_0``), and the group's tie nets are ``spare_<group>_low``
+and ``spare_<group>_high``. The inputs of the NOR, OR, OAI and XNOR gates
+are on ``tiehi_0``, and every other gate input and the D pin of both
+flip-flops on ``tielo_0``. Gate outputs are open. The gates and tie cells
+are marked dont_touch in the block's database, so that the layout tool's
+repair leaves them alone.
+
+The spare flip-flops are on the clock tree and the scan chains like every
+other register. The flip-flops of groups 3 and 14, in the bank channel of
+the register port, are clocked by ``reg_clk``, and the other 122 by
+``clk``. Each hangs on an ungated leaf of the tree, has SE on ``scan_en``
+and D tied low, and closes a scan chain: each chain holds its working
+flip-flops first and its spares last, and ``ame_scan_chains.txt`` gives
+their places.
+
+Spare cell list
+---------------
+
+``ame_spare_cells.txt`` in release/ lists every spare cell and every
+revision cell of the final layout. It is written from the final database by
+the flow, and each part opens with comment lines that name its columns. The
+first part has a line for each of the 1,260 spare cells, with the columns
+below, separated by tabs.
+
+==================  ==========================================================
+Column              Content
+==================  ==========================================================
+``group``           group number
+``name``            instance name, ``spare_<group>_<cell>``
+``cell``            kit cell
+``x_um``, ``y_um``  lower-left corner of the cell in um, from the die origin
+``orientation``     cell orientation (``R0`` or ``MX``)
+``clock:leaf_net``  for a flip-flop, the clock port and the leaf net on its
+                    CLK pin (``clk:clknet_leaf_131_clk_tree14958``), and
+                    ``-`` for every other cell
+``tied_pins``       every input on a tie cell, as pin and tie cell
+                    (``A=spare_1_tielo_0 B=spare_1_tielo_0``)
+==================  ==========================================================
+
+The second part lists the 16 revision cells, with the columns ``name``,
+``cell``, ``x_um``, ``y_um``, ``orientation`` and ``drives``. The last
+column gives the bit net that the cell drives (``u_registers.revision[0]``)
+or ``open`` for the other cell of the pair.
+
+Metal-only changes
+------------------
+
+A metal-only change rewires spare cells as listed below, in the metal
+layers alone. The router connects the new pins, and no cell moves.
+
+=================  =============================================================
+Resource           Change
+=================  =============================================================
+Spare gate         Disconnect its inputs from the group's tie net, connect the
+                   new nets to them and connect its output to its loads.
+Hold cell          Disconnect the input of ``hold_0`` (HB2) or ``hold_1`` (HB4)
+                   from ``tielo_0`` and put the cell between the driver and
+                   the load that misses hold.
+Spare flip-flop    Rewire D and the functional load of QN only. The cell is
+                   already clocked from an ungated leaf and stands on a scan
+                   chain. QN also drives the next scan input or the scan
+                   output, and that connection stays, so the chain and its
+                   description do not change.
+Revision pair      Move the bit's net from one tie cell of its pair to the
+                   other. The two cells abut beside the gate that the bit
+                   feeds. The metal revision (``ID`` bits 3:0) then counts up.
+=================  =============================================================
+
+The metal revision counts up at each metal-only change, so going from 1 to
+2 moves bits 0 and 1 to the other cells of their pairs and ``ID`` reads
+0x414D_4502. The base revision (bits 7:4) changes only with new base
+layers. The tie cells of a used gate or flip-flop stay, with their other
+loads. A used spare flip-flop keeps its scan connection, so scan tests it
+with the rest of the chain.
