@@ -205,6 +205,7 @@ ci:
 	step check-placed       $(MAKE) --no-print-directory check-placed; \
 	step check-placed-fails $(MAKE) --no-print-directory check-placed-fails; \
 	step spares             $(MAKE) --no-print-directory check-spares check-spares-fails; \
+	step revision-synth     $(MAKE) --no-print-directory check-revision-netlist check-revision-netlist-fails; \
 	step revision           $(MAKE) --no-print-directory check-revision-netlist check-revision-netlist-fails \
 	                            REVISION_NETLIST=$(BUILD)/4_place.v; \
 	step equiv              $(MAKE) --no-print-directory equiv; \
@@ -369,6 +370,25 @@ release: $(RELEASE_FROM)
 	python3 scripts/release_manifest.py --built $(RELEASE_HANDOFF) --release $(RELEASE) \
 	    $(addprefix --view ,$(RELEASE_VIEWS)) --out $(RELEASE)/manifest.txt
 
+.PHONY: check-manifest check-manifest-fails
+
+# Every view of the committed manifest, GDS, netlist and parasitics too,
+# must rebuild to the same bytes. The hand-off is no prerequisite, so that
+# the check never rewrites it while sign-off reads it.
+check-manifest:
+	python3 scripts/check_manifest.py --manifest $(RELEASE)/manifest.txt --built $(HANDOFF)
+
+# A copy of the manifest with the GDS hash changed must fail on that view
+check-manifest-fails:
+	@mkdir -p $(BUILD)/checks
+	python3 tests/cases/spoil_manifest.py $(RELEASE)/manifest.txt ame.gds $(BUILD)/checks/bad_manifest.txt
+	@if python3 scripts/check_manifest.py --manifest $(BUILD)/checks/bad_manifest.txt --built $(HANDOFF) \
+	    > $(BUILD)/checks/bad_manifest.log 2>&1; then \
+	    echo "check-manifest: passed a manifest with a wrong GDS hash"; exit 1; fi
+	@grep "^FAIL ame.gds:" $(BUILD)/checks/bad_manifest.log || \
+	    { echo "check-manifest: missed the wrong GDS hash"; exit 1; }
+	@echo "check-manifest-fails: the wrong GDS hash is found, as it must be"
+
 # The one layout from an empty build folder, its hand-off (the timing
 # sessions of each mode and grade four at a time), the sign-off command at
 # each level (850 MHz and 1 GHz, both on that layout) and the project's own
@@ -398,8 +418,10 @@ signoff:
 	( status=0; \
 	  run backend-checks    $$checks -k backend-checks trunk-guard || status=1; \
 	  run spares            $$checks check-spares check-spares-final check-spares-fails || status=1; \
+	  run revision-synth    $$checks check-revision-netlist check-revision-netlist-fails || status=1; \
 	  run revision          $$checks check-revision-netlist check-revision-netlist-fails \
 	                            REVISION_NETLIST=$(BUILD)/views/ame.v || status=1; \
+	  run manifest          $$checks check-manifest check-manifest-fails || status=1; \
 	  run abstract          $$checks check-abstract check-abstract-fails || status=1; \
 	  run coupled-timing    $$checks coupled-timing || status=1; \
 	  run handoff-sdc       $$checks check-handoff-sdc || status=1; \
