@@ -511,7 +511,10 @@ bank row with 72.2 ps of clock slew.
 The copies share the gate's enable and test enable. They join the register
 tree at leaf level, so a path between two entries, or a scan hop between them,
 shares the tree down to a leaf buffer or its parent, and the clock derates
-fall on little more than a gate and a leaf. The scan chains keep their cells
+fall on little more than a gate and a leaf. Every leaf buffer is filled up to
+24 sinks, the size of a gate copy's cluster. With the spare flip-flops
+(section 12) the tree builder otherwise split its leaves into clusters of 4
+to 7, and the clock drew 0.86 mW more on the workload (run 26). The scan chains keep their cells
 and run through one clock leaf at a time, each time on to the leaf that shares
 the deepest branch with the last. The scan enable is a tree of large buffers,
 each driving a cluster of up to 32 scan enable pins, since it changes only
