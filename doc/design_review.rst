@@ -377,12 +377,12 @@ that covers it.
      - high
      - Spare flip-flops with a tied clock stop the placement stage's constraint check, which fails on unclocked register pins. Clocked later by an ECO from the nearest leaf, most of them would take a gated clock, and the clock tree that a metal-only change must keep would change.
      - The spare flip-flops are ordinary sinks on an ungated leaf. Their CLK joins the ``clk`` or ``reg_clk`` port net at the floorplan, and the clock tree builds and balances them (specification 12.4).
-     - The placement stage passes with the spares in. The spare check's flip-flop item requires every spare's CLK on an ungated leaf of its clock. The clock and power checks of sign-off at both levels (runs 26 to 28).
+     - The placement stage passes with the spares in. The spare check's flip-flop item requires every spare's CLK on an ungated leaf of its clock. The clock and power checks of sign-off at both levels (runs 26 to 29).
    * - SP2
      - high
      - Spare scan cells off the chains fail the chain stitching's count, which compared the chains with the swapped flip-flops, and fail the scan description, the shift simulation and the scan enable timing. A spare taken into use would be untested.
      - The spares are stitched with SE on ``scan_en`` and counted with every scan cell. The stitching count now compares the chains with every SDF cell of the block (specification 12.4).
-     - The shift simulation through every chain (``make scan-shift``) and sign-off's ``rebuilt`` check at both levels (runs 26 to 28).
+     - The shift simulation through every chain (``make scan-shift``) and sign-off's ``rebuilt`` check at both levels (runs 26 to 29).
    * - SP3
      - medium
      - On a coarser grid reach failed in the rows above the bank row, and the plan understated the area of a group.
@@ -392,7 +392,7 @@ that covers it.
      - medium
      - Nothing kept a revision pair together, so the spare tie cell of a bit could land far from the gate that it must reach, and synthesis could fold the constant into the read multiplexer.
      - After global placement each pair is placed in adjacent sites beside its gate and fixed. Synthesis keeps the 16 cells and the 8 nets (specification 12.5).
-     - The revision netlist check, and the spare check's revision item, seen failing on a bit connected to the wrong cell. The bench's read of ``ID`` (0x414D_4501). Runs 25 to 28.
+     - The revision netlist check, and the spare check's revision item, seen failing on a bit connected to the wrong cell. The bench's read of ``ID`` (0x414D_4501). Runs 25 to 29.
    * - SP5
      - medium
      - No spare cell was a hold cell, so a hold miss found after the base layers are fixed had no delay cell to take.
@@ -412,5 +412,5 @@ that covers it.
      - medium
      - Found in run 26, the first record run of the spare layout. The plan took the spare flip-flops' clock pins to cost well under a milliwatt, but with 126 more sinks spread over the core the tree builder went a level deeper and split its leaves into clusters of 4 to 7, with 454 more buffers. The clock took 0.86 mW more and the spares' clock pins 0.13 mW, and the workload's power at 850 MHz read 48.027 mW against its goal of at most 48.0.
      - The tree builder fills each leaf up to 24 sinks, the count of a clock gate copy (commit 1751e5a).
-     - The power goals of both levels in the record and release runs (runs 27 and 28).
+     - The power goals of both levels in the record and release runs (runs 28 and 29).
 

@@ -93,7 +93,7 @@ and the two coupled SPEFs with an empty ``*DATE ""`` line, as the layout
 tool writes ``ame.spef``. The manifest hashes then rebuild exactly for all
 views. Two builds of release 2.1's layout from the same commit, each from
 an empty build folder, gave the same SHA-256 for each of its 18 views, and
-the record and release runs of release 2.2 (runs 27 and 28) gave the hashes
+the record and release runs of release 2.2 (runs 28 and 29) gave the hashes
 of its manifest for all 19 views. Release 2.1's manifest was written from
 dated files, so its hashes of ``ame.gds``, ``ame_ss.spef`` and
 ``ame_ff.spef`` are the only ones that no later build gives.

@@ -1,5 +1,5 @@
 =============================================================
-Runs 24 to 27: spare cell groups and the revision field
+Runs 24 to 29: spare cell groups and the revision field
 =============================================================
 
 1. Trial of the spares' form (run 24)
@@ -201,3 +201,29 @@ trial build from run 25's placement with that setting gave 1,703 tree
 buffers (387 BUFx4), workload power 47.273 mW at 850 MHz (sign-off's power
 and goal checks, power only), and at 1 GHz sign-off's slack check passed
 with setup +40.4 ps at SS and hold +4.0 ps at FF.
+
+5. Second record run and the output port delay cells (run 27)
+=============================================================
+
+Run 27, the same command in a clean clone of commit 781ca6c (the filled
+clock leaves), built the final DEF whose SHA-256 begins f9bdc13c32d04455.
+Level ``ame`` gave SIGNOFF PASS with 29 checks, the workload's power now
+within its goal. The own checks passed but one, the coupled timing::
+
+    coupled_timing: grounded: worst data slew 101.5 ps at output14091/Y, 1 pins over the limit
+    coupled_timing: switching: worst data slew 112.1 ps at output14091/Y, 2 pins over the limit
+    coupled_timing: FAIL, 2 of 3 columns miss
+
+``output14091`` drove ``reply_tdata[232]``. The ECO's output port hold
+repair had made that port buffer a delay cell (HB1xp67), whose weak drive
+read 96.3 ps on the port's M7 jog alone and past 100 ps beside the chip's
+bus wires. The ECO's own view did not see it, because it timed the changed
+net on estimated wires. Commit ffffc0f puts the delay cell ahead of the
+port buffer, which keeps driving the port wire. Its build gave coupled
+timing PASS (worst data slew 85.7, 85.8 and 94.8 ps in the three columns,
+hold +2.3 ps at FF with the chip's wires grounded) and flow figures of
++29.2 ps setup at SS and +6.0 ps hold at FF. The first ECO round now adds
+100 delay cells at output ports, where it made 100 port buffers delay
+cells before, so the placed cells grew by 100. Run 27's level
+``ame_1ghz`` was stopped part-way, as its layout was to be replaced. Its
+lines are in runs/signoff/run27_summary.txt.
