@@ -10,17 +10,10 @@ Usage: check_manifest.py --manifest release/manifest.txt --built build/handoff
 """
 
 import argparse
-import hashlib
 import os
 import sys
 
-
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
+from release_manifest import digest
 
 
 def main():

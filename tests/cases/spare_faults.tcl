@@ -61,6 +61,22 @@ proc reconnect {iterm net} {
     $iterm connect $net
 }
 
+# The chain skips a flip-flop: its QN's loads move to the net on its SI.
+# Returns the QN net, which is left with the flip-flop alone.
+proc skip_flop {flop} {
+    set feed [[$flop findITerm SI] getNet]
+    set out  [[$flop findITerm QN] getNet]
+    if {$feed eq "NULL" || $out eq "NULL"} { error "[$flop getName] is on no chain" }
+    foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} { reconnect $iterm $feed }
+    }
+    foreach bterm [$out getBTerms] {
+        $bterm disconnect
+        $bterm connect $feed
+    }
+    return $out
+}
+
 switch $fault {
     moved_group {
         foreach inst [$block getInsts] {
@@ -113,30 +129,12 @@ switch $fault {
     }
     off_chain {
         set flop [spare sdfh_0]
-        set feed [[$flop findITerm SI] getNet]
-        set out  [[$flop findITerm QN] getNet]
-        if {$feed eq "NULL" || $out eq "NULL"} { error "[$flop getName] is on no chain" }
-        foreach iterm [$out getITerms] {
-            if {[$iterm isInputSignal]} { reconnect $iterm $feed }
-        }
-        foreach bterm [$out getBTerms] {
-            $bterm disconnect
-            $bterm connect $feed
-        }
+        skip_flop $flop
         [$flop findITerm SI] disconnect
     }
     mid_chain {
         set flop [spare sdfh_0]
-        set feed [[$flop findITerm SI] getNet]
-        set out  [[$flop findITerm QN] getNet]
-        if {$feed eq "NULL" || $out eq "NULL"} { error "[$flop getName] is on no chain" }
-        foreach iterm [$out getITerms] {
-            if {[$iterm isInputSignal]} { reconnect $iterm $feed }
-        }
-        foreach bterm [$out getBTerms] {
-            $bterm disconnect
-            $bterm connect $feed
-        }
+        set out  [skip_flop $flop]
         set working NULL
         foreach inst [$block getInsts] {
             if {[string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
