@@ -2,7 +2,116 @@
 Redwing-AME dispatch engine: release notes
 ==========================================================
 
-1. Release 2.1
+1. Release 2.2
+==============
+
+Release 2.2 of ``ame`` respins the base layers of the 1 GHz layout with
+spare cell groups and a metal-programmable revision field, so that a late
+change to the block can be made in the metal layers alone. The function,
+pins, outline, macros, speed grades and limits are release 2.1's, and the
+locked testbench passes unchanged. One layout serves both grades: level
+``ame`` signs it off at 850 MHz and level ``ame_1ghz`` at 1 GHz
+(*Redwing-AME dispatch engine: specification*, sections 1, 8 and 12).
+
+Its record run, run 28, ``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder in a clean clone of commit 96904ff, built the final DEF
+whose SHA-256 begins 98f1aa757f5f9a77 and gave SIGNOFF PASS at both levels,
+with 29 checks passed at each. Every own check passed. Release 2.2 is commit 4602399,
+which holds run 28's record. Its release run, run 29, ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build folder in a clean clone of
+that commit, built the same final DEF and gave SIGNOFF PASS at both levels
+under the release bars, with 30 checks passed at each (record 20 of 20
+against run 28) and nothing pending. At both levels the own bench caught 30
+of 30 mutants and covered 100% of lines and branches, every own check
+passed, and all 19 views of the manifest rebuilt to their hashes in both
+runs. The sign-off lines are in runs/signoff/run28_summary.txt and
+runs/signoff/run29_summary.txt.
+
+2. Figures of release 2.2
+=========================
+
+The figures of release 2.2 that differ from release 2.1's are listed below,
+from run 28. Release 2.1's are from run 22.
+
+==============================  ========================  =================  =================  ==========
+Figure                          Limit or goal             2.2, 850 MHz       2.2, 1 GHz         2.1 (run 22)
+==============================  ========================  =================  =================  ==========
+Setup at SS (estimate)          no violation              +132.0 ps          +40.3 ps           +107.4 / +21.4
+Hold at FF                      no violation              +4.1 ps            +4.1 ps            +4.4
+Clock slew at TT                50 ps                     25.0 ps            25.0 ps            26.9
+Power on the workload           48.0 / 56.4 mW            47.3 mW            54.8 mW            47.0 / 54.4
+Static IR drop, VDD / VSS       3%                        1.30% / 0.93%      1.51% / 1.08%      1.29% / 0.94%
+SLVT share of cells             25%                       7.9%               7.9%               9.5%
+Placed cells, spares aside      55,000 (release 1.1)      56,005             56,005             55,195
+Spare / revision cells          section 12 of the spec    1,260 / 16         1,260 / 16         none
+Reach of the spare groups       25 um                     23.44 um           23.44 um           none
+Coupled timing, switching       met, slews in limits      +13.2 ps, 94.8 ps  +13.2 ps, 94.8 ps  +11.6, 94.9
+==============================  ========================  =================  =================  ==========
+
+3. Changes in release 2.2
+=========================
+
+* 63 spare cell groups of 20 cells, each with two scan flip-flops, NAND,
+  NOR, AND, OR, AOI22, OAI22, XOR, XNOR, inverters (one SLVT), buffers, two
+  hold cells and a tie-high and tie-low, are placed and fixed in the
+  floorplan on an 11 x 7 grid over the core (specification, section 12;
+  design review, rows SP1 to SP6). Every row site lies within 25 um of every
+  cell of a complete group (23.44 um at worst, run 25).
+* The spare flip-flops are clocked from ungated leaves of ``clk`` (of
+  ``reg_clk`` in the register-port channel), built and balanced by the
+  clock tree, with SE on ``scan_en``, and close the 17 scan chains. A used
+  spare flip-flop needs only D and its functional QN load rewired.
+* ``ID`` bits 7:4 hold the base revision (0) and bits 3:0 the metal revision
+  (1). Each bit comes from a tie-high and tie-low pair, one connected, kept
+  by synthesis and placed side by side beside its read gate, so a metal-only
+  change moves a bit by rewiring (interface, section 5).
+* The clock tree fills every leaf up to 24 sinks: with the spare
+  flip-flops its builder had split the leaves and the workload's power at
+  850 MHz read 48.027 mW against the goal of 48.0 (run 26; design review,
+  row SP8).
+* The hand-off gains ``ame_spare_cells.txt``, the spare cell list for the
+  chip's metal-only changes (integration notes, section 10). The GDS and
+  the coupled SPEFs are written without dates, so every hash of the
+  manifest rebuilds exactly, which ``make check-manifest`` checks.
+* New own checks in CI and ``make signoff``: ``make check-spares`` on the
+  placed and final databases with ten bad copies, and the revision netlist
+  check on the synthesized, placed and final netlists with six bad copies.
+
+4. Closed and open in release 2.2
+=================================
+
+Closed: the dated GDS and SPEF files of release 2.1; every manifest hash
+now rebuilds exactly (runs 28 and 29).
+
+Missed: the placed cells other than the spares (56,005) exceed release
+1.1's own target of 55,000 by 1,005, 810 more than release 2.1's 55,195:
+224 more clock tree buffers and 695 more hold cells, 100 of them the delay
+cells ahead of output port buffers, against fewer repair buffers (*Runs 24
+to 29*, sections 3 to 5).
+
+Open, as in release 2.1 (section 7):
+
+* The router's extraction, OpenROAD's and sign-off's read hold at FF about
+  1 ps apart on one layout, and the cause was not isolated. The hold margin
+  inside the block, +4.1 ps at FF, leaves little for a chip's flat timing
+  (integration notes, section 9).
+* The flow's rule meant to hang the gates of argument banks 4 to 7 three
+  levels lower matched no instance, so it was taken out.
+* The equivalence tool's target proves the placed netlist only, and
+  sign-off's equiv and rtl checks judge the final netlist.
+* The reference model reports a message with a descriptor on each side of
+  an open commit at its last beat as a stray read, and the testbench avoids
+  the case (release 2.1).
+
+New in release 2.2:
+
+* The tree builder's leaf size is set to 24 sinks: the first layout with
+  spares split the leaves, and the cause inside the builder was not traced.
+* The spare flip-flops are tested by scan as chain members; no pattern set
+  for them is part of the hand-off, and no metal-only change was made on
+  the layout to show that the spares route (that is the next release).
+
+5. Release 2.1
 ==============
 
 Release 2.1 of ``ame`` signs off the 1 GHz grade. It is release 2.0's
@@ -28,7 +137,7 @@ lines and branches. Every own check passed, the stream and notification
 negatives included. Its sign-off lines are in
 runs/signoff/run23_summary.txt.
 
-The figures of release 2.1 are release 2.0's (section 5), from run 22,
+The figures of release 2.1 are release 2.0's (section 9), from run 22,
 except the rows below, which release 2.0 could not give.
 
 ==============================  ========================  =================  =================  ==========
@@ -39,7 +148,7 @@ Mutants, own bench              bars of the command       100%               100
 Atomics, 24 entries             one every 2.7 cycles      2.664              2.664              22
 ==============================  ========================  =================  =================  ==========
 
-2. Changes in release 2.1
+6. Changes in release 2.1
 =========================
 
 * ``test=errors`` feeds each of its two full receive streams until the
@@ -63,7 +172,7 @@ Atomics, 24 entries             one every 2.7 cycles      2.664              2.6
   1.176 and 1.0 ns (specification, section 10.4).
 * tb/pending is taken out.
 
-3. Closed and open in release 2.1
+7. Closed and open in release 2.1
 =================================
 
 Closed: level ``ame_1ghz``'s ``test=errors``, with the runs that stopped on
@@ -72,7 +181,7 @@ it (gatesim, coverage, mutants), and the mutant of row F6 at 1.0 ns.
 Missed: the placed cells (55,195) exceed release 1.1's own target of
 55,000 by 195.
 
-Open, as in release 2.0 (section 7):
+Open, as in release 2.0 (section 11):
 
 * The router's extraction, OpenROAD's and sign-off's read hold at FF about
   1 ps apart on one layout, and the cause was not isolated. The hold
@@ -97,7 +206,7 @@ New in release 2.1:
   read. ``test=core_reset`` avoids the case. Run 21 lists this and the
   other weaknesses that its search found (section 8 of that record).
 
-4. Release 2.0
+8. Release 2.0
 ==============
 
 Release 2.0 of ``ame`` is the 1 GHz grade. One layout, built at 1 GHz,
@@ -121,12 +230,12 @@ folder in a clean clone of that commit, built the same final DEF as run 19
 under the release bars with 30 checks passed (record 20 of 20). At level
 ``ame_1ghz`` it gave SIGNOFF FAIL with 26 passed (record 20 of 20, goals 7
 of 7), failing bench, coverage, mutants and gatesim on ``test=errors``
-alone, since the release bars do not accept tb/pending's rows (section 7).
+alone, since the release bars do not accept tb/pending's rows (section 11).
 Every own check passed (runs/signoff/run20_summary.txt). The builds that
 decided the layout's fixes are run 18 (*Run 18: closing the 1 GHz layout*).
 
 Only SIGNOFF PASS counts as signed off. While ``test=errors`` fails at
-level ``ame_1ghz`` (section 7), that level's verdict can be SIGNOFF OPEN at
+level ``ame_1ghz`` (section 11), that level's verdict can be SIGNOFF OPEN at
 best, so the 1 GHz grade of release 2.0 is not signed off, and the aim of
 SIGNOFF PASS at both levels with nothing pending is not met.
 
@@ -139,7 +248,7 @@ lock and fails at both levels (*Redwing-AME dispatch engine: design review*,
 row F2). Its views stay in release/1.3/, beside release 1.2's in
 release/1.2/.
 
-5. Figures of release 2.0
+9. Figures of release 2.0
 =========================
 
 The figures of both levels of release 2.0 (run 19) are listed below against
@@ -160,7 +269,7 @@ Host handlers, two beats        one every 2 cycles        2.000           2.000 
 Atomics, latency 62             one every 2 cycles        2.000           2.000              2.000
 Fetches, latency 62             one every 2 cycles        2.000           2.000              2.000
 Dispatch latency                at most 6 cycles          4 (1.2)         4                  4
-Mutants, own bench              bars of the command       100%            100%               stops (section 7)
+Mutants, own bench              bars of the command       100%            100%               stops (section 11)
 Placed cells                    at most 55,000            54,686 (1.2)    55,195 (missed)    55,195 (missed)
 Hold cells                      at most 3,500             1,896 (1.2)     2,191              2,191
 SLVT share                      at most 25%               5.3% (1.2)      9.5%               9.5%
@@ -170,10 +279,10 @@ Die area                        at most 31,887 um2        31,886 um2      31,886
 The placed cells and hold cells stand against release 1.1's own targets,
 which were set at 850 MHz. The placed cells miss theirs by 195 (0.4%): the
 1 GHz repair and the SLVT gate cells added buffers and resized cells, and
-the target was kept and is listed as missed (section 7).
+the target was kept and is listed as missed (section 11).
 
-6. Changes in release 2.0
-=========================
+10. Changes in release 2.0
+==========================
 
 * The 1 GHz grade is built on one layout. Each mode's constraints take the
   speed grade from ``AME_GRADE`` and stop without one. The grade sets the
@@ -211,12 +320,12 @@ the target was kept and is listed as missed (section 7).
   (*Redwing-AME dispatch engine: integration notes*, section 8). Release
   1.3's views moved to release/1.3/.
 
-7. Closed and open in release 2.0
-=================================
+11. Closed and open in release 2.0
+==================================
 
 Review rows F1 to F4 (design review) are answered by the changes above.
 The sign-off figures that they wait for are those of runs 19 and 20
-(sections 4 and 5).
+(sections 8 and 9).
 
 Open: level ``ame_1ghz``'s bench run ``test=errors`` fails, and the locked
 bench cannot pass it at 1 GHz. The run queues 500 one-beat messages and
@@ -244,10 +353,10 @@ The items below were left unchecked in run 18 and stay open.
 * The equivalence tool's target proves the placed netlist only, and
   sign-off's equiv and rtl checks judge the final netlist.
 
-The limits of release 1.2 (section 15) still hold.
+The limits of release 1.2 (section 19) still hold.
 
-8. Release 1.3
-==============
+12. Release 1.3
+===============
 
 Release 1.3 of ``ame`` is ECO 1: atomic operation 14, reserved until release
 1.2, becomes a fetch, a read of one word that keeps its place among the
@@ -265,8 +374,8 @@ the rebuilt ones), and every own check passed on both layouts
 (runs/run13_eco1.rst, runs/signoff/run15_summary.txt). Run 14 wrote the
 record, on the build of run 13 (runs/run13_eco1.rst).
 
-9. Figures of release 1.3
-=========================
+13. Figures of release 1.3
+==========================
 
 The figures of level ``ame_eco1`` (run 14, repeated by run 15) are listed
 below against release 1.2 (run 11). Power and every path through the fake RAMs are estimates.
@@ -286,7 +395,7 @@ Atomics, latency 62, 32 entries  one every 2 cycles      2.000        2.000
 Mutants, own bench               bars of the command     100%         100%
 ===============================  ======================  ===========  ===========
 
-10. Changes in release 1.3
+14. Changes in release 1.3
 ==========================
 
 * Operation 14 is a fetch: window check, scoreboard entry and tag, the word
@@ -303,7 +412,7 @@ Mutants, own bench               bars of the command     100%         100%
 * The testbench gains ``test=fetch`` and two port checks in every run (no
   write for a fetch, no access to a fetch's word before its response).
 
-11. Closed and open in release 1.3
+15. Closed and open in release 1.3
 ==================================
 
 Review rows E1 to E5 are closed by the tests and runs that they name, and E6
@@ -316,9 +425,9 @@ does on release 1.2's final netlist (runs/run13_eco1.rst, section 5), so
 sign-off's equiv and rtl checks stand alone for it; the hold margin inside
 the block, +4.2 ps at FF, leaves little for a chip's flat timing, which can
 read it a few picoseconds worse (integration notes, section 9). The limits of
-release 1.2 (section 15) still hold.
+release 1.2 (section 19) still hold.
 
-12. Release 1.2
+16. Release 1.2
 ===============
 
 Release 1.2 of ``ame`` is signed off with each SRAM taken at 3 mW or more in
@@ -336,7 +445,7 @@ and gave SIGNOFF PASS under the release bars with 30 checks passed, its
 figures within run 11's record and the nine committed views equal to the
 rebuilt ones, and every own check passed (runs/signoff/run12_summary.txt).
 
-13. Figures of release 1.2
+17. Figures of release 1.2
 ==========================
 
 The figures of release 1.2 (run 11) are listed below against release 1.1.
@@ -365,7 +474,7 @@ Dispatch latency                 at most 6 cycles        4 cycles      4 cycles
 Release 1.1's goal of 25.0 mW held 0.6 mW a macro; the same budget is
 48.0 mW on the new figure (25.0 - 6.0 + 29.0).
 
-14. Changes in release 1.2
+18. Changes in release 1.2
 ==========================
 
 * The power goal is 48.0 mW on sign-off's figure, and the project's own SRAM
@@ -388,7 +497,7 @@ description and the constraints' budgets are unchanged. The Liberty views and
 the reference arrivals in the hand-off SDCs' headers changed with a few
 clock nets (integration notes, section 8).
 
-15. Closed and open in release 1.2
+19. Closed and open in release 1.2
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing
@@ -400,7 +509,7 @@ layout; paths, power and drop through the fake RAMs are estimates; LVS traces
 metal to the cells' pins; the coupled timing check uses a fixed Miller factor
 and no noise analysis.
 
-16. Release 1.1
+20. Release 1.1
 ===============
 
 Release 1.1 of ``ame`` takes back the cells and power that release 1.0 spent
@@ -412,7 +521,7 @@ build folder. Run 10 did so and gave SIGNOFF PASS under the release bars with
 committed views equal to the rebuilt ones, and every own check passed
 (runs/signoff/run10_summary.txt, runs/run08_release.rst).
 
-17. Figures of release 1.1
+21. Figures of release 1.1
 ==========================
 
 The figures of release 1.1 (run 10) are listed below against release 1.0.
@@ -436,7 +545,7 @@ Atomics, latency 62, 32 entries  one every 2 cycles    2.000        2.000
 Dispatch latency                 at most 6 cycles      4 cycles     4 cycles
 ===============================  ====================  ===========  ===========
 
-18. Changes in release 1.1
+22. Changes in release 1.1
 ==========================
 
 * Every SRAM macro's clock is gated by its chip enable. The macros are idle
@@ -455,7 +564,7 @@ The interface, the pins, the outline, the abstract and the constraints'
 budgets are unchanged. The reference arrivals in the hand-off SDCs' headers
 changed with the tree (integration notes, section 8).
 
-19. Closed and open in release 1.1
+23. Closed and open in release 1.1
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing
@@ -464,10 +573,10 @@ each gated SRAM at its Liberty power plus the locked 0.6 mW, below the 3 mW
 that the requirements set, and the locked limit can't be changed here. The
 project's ``make ir-sram`` took each SRAM at 3 mW in its place, until
 release 1.2 closed the item. The known
-limits of release 1.0 (section 23) still hold; the hold slack at FF is now
+limits of release 1.0 (section 27) still hold; the hold slack at FF is now
 +4.3 ps, the clock uncertainty and derates of the grade unchanged.
 
-20. Release 1.0
+24. Release 1.0
 ===============
 
 Release 1.0 of ``ame`` is the flat ASAP7 block of 218.7 x 145.8 um at
@@ -481,7 +590,7 @@ rebuilt ones, and every own check passed (runs/signoff/run06_summary.txt).
 Its views were in release/ and build/handoff/ and
 are described in the integration notes.
 
-21. Figures of release 1.0
+25. Figures of release 1.0
 ==========================
 
 The figures of the release are listed below. They come from run 5, whose
@@ -508,7 +617,7 @@ Line and branch coverage         bars of the command   100% / 100%
 Mutants, own bench               bars of the command   96.7% / 100%
 ===============================  ====================  ======================
 
-22. Changes of release 1.0 since run 4
+26. Changes of release 1.0 since run 4
 ======================================
 
 * A register-port reset no longer lets the next access take the
@@ -521,7 +630,7 @@ Mutants, own bench               bars of the command   96.7% / 100%
 * The committed views are proved equal to a fresh build by sign-off.
 * Clock-gate checkers and hazard covers are bound into the testbench.
 
-23. Closed and open at release 1.0
+27. Closed and open at release 1.0
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing

@@ -258,6 +258,66 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows (each level)
      - 10,239
      - runs/signoff/run23_summary.txt
+   * - 24
+     - release 2.1's databases (e069475); spare flow of commit edbca7e
+     - trial of the spares' form (sign-off's structure, equiv, rtl, gatesim); first layout with spares, final
+     - +20.4 (flow, 1 GHz)
+     - 0
+     - +6.0 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`run24_spares`
+   * - 25
+     - layout of commit 86779f5
+     - final, spare checks, part of a sign-off run at ame_1ghz
+     - +28.1 (flow, 1 GHz)
+     - 0
+     - +6.0 (flow)
+     - 0
+     - n/a
+     - n/a
+     - :doc:`run24_spares`
+   * - 26
+     - release 2.2 candidate (commit c421274), record run, both levels
+     - sign-off: ame FAIL on the power goal (48.027 mW), ame_1ghz PASS
+     - +117.5 (ame), +22.8 (ame_1ghz)
+     - 0
+     - +5.3
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,494
+     - runs/signoff/run26_summary.txt
+   * - 27
+     - release 2.2 candidate (commit 781ca6c), record run
+     - sign-off: ame PASS; coupled timing FAIL (data slew 112.1 ps); ame_1ghz stopped
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0 in 66/330 windows (ame)
+     - n/a
+     - runs/signoff/run27_summary.txt
+   * - 28
+     - release 2.2 (commit 96904ff), record run, both levels
+     - sign-off of ame (PASS) and ame_1ghz (PASS), with record
+     - +132.0 (ame), +40.3 (ame_1ghz)
+     - 0
+     - +4.1
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,437
+     - runs/signoff/run28_summary.txt
+   * - 29
+     - release 2.2 (commit 4602399), release run, both levels
+     - sign-off under the release bars: ame PASS, ame_1ghz PASS, nothing pending
+     - +132.0 (ame), +40.3 (ame_1ghz)
+     - 0
+     - +4.1
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,437
+     - runs/signoff/run29_summary.txt
 
 The M7 jog on a clock trunk in the first build of release 1.1 (commit 57d0882)
 and the route stage rerun on a copy of its clock tree are recorded in

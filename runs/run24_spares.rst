@@ -227,3 +227,84 @@ hold +2.3 ps at FF with the chip's wires grounded) and flow figures of
 cells before, so the placed cells grew by 100. Run 27's level
 ``ame_1ghz`` was stopped part-way, as its layout was to be replaced. Its
 lines are in runs/signoff/run27_summary.txt.
+
+6. Record run (run 28)
+======================
+
+Run 28, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder
+in a clean clone of commit 96904ff, built the final DEF whose SHA-256
+begins 98f1aa757f5f9a77, the DEF of commit ffffc0f's build, and gave::
+
+    SIGNOFF PASS ame: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS ame_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every own check passed: backend checks with the scan shift through every
+chain, trunk guard, the spare check on the placed and final databases and
+its ten bad copies, the revision netlist check on the final netlist and its
+bad copies, the manifest check and its bad copy, the abstract check,
+coupled timing, the hand-off SDC check, the reset run, the depth-24 bench
+and the fetch, stream and notification negatives. Its figures against run
+22, release 2.1's record run, are listed below.
+
+==============================  ===================  ===================
+Figure                          Run 22 (2.1)         Run 28 (2.2)
+==============================  ===================  ===================
+Setup at SS, 850 MHz / 1 GHz    +107.4 / +21.4 ps    +132.0 / +40.3 ps
+Hold at FF                      +4.4 ps              +4.1 ps
+Clock slew at TT                26.9 ps              25.0 ps
+Power, 850 MHz / 1 GHz          47.0 / 54.4 mW       47.3 / 54.8 mW
+IR drop VDD, 850 MHz / 1 GHz    1.29 / 1.49%         1.30 / 1.51%
+SLVT share                      9.5%                 7.9%
+Cell area                       10,239 um2           10,437 um2
+Placed cells, spares aside      55,195               56,005
+Spare and revision cells        none                 1,260 and 16
+Global route of the placement   2 edges short        4 edges short
+Coupled timing, switching       +11.6 ps, 94.9 ps    +13.2 ps, 94.8 ps
+==============================  ===================  ===================
+
+The placement stage's global route copy of run 28's layout had the same
+placement as run 25's, 4 edges short of tracks, and the routed layout none.
+Sign-off's record of run 28 replaces run 22's in runs/signoff.csv, and
+release/manifest.txt holds the hashes of commit ffffc0f's build, which run
+28's hand-off equalled in all 19 views (``make check-manifest``).
+
+7. Release run (run 29)
+=======================
+
+Run 29, ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder
+in a clean clone of commit 4602399, which holds run 28's record, built the
+same final DEF (SHA-256 beginning 98f1aa757f5f9a77) and gave::
+
+    SIGNOFF PASS ame: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ame_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check passed 20 of 20 figures against run 28 at each level,
+tb/pending holds no row, and at both levels the own bench caught 30 of 30
+mutants and covered 100% of lines and branches. Every own check passed,
+the revision check on the synthesized netlist and the manifest check
+among them::
+
+    check_manifest: PASS, all 19 views equal their manifest hashes
+
+Runs 28 and 29 thus rebuilt the same bytes for every view of the
+manifest, ``ame.gds``, ``ame_ss.spef`` and ``ame_ff.spef`` included. CI
+(``.ci/run`` in a clean clone of commit ba44792, with an empty HOME) passed
+every step in 1,104 s, the spare and revision checks on its placed
+database among them.
+
+8. Not checked and open
+=======================
+
+* No metal-only change has been made on this layout, so that the spares
+  route and that sign-off's frozen table holds base layers and placement
+  is shown by no run yet.
+* Why the tree builder split its leaves once the spare flip-flops were
+  added was not traced inside the builder. The leaf size is set instead.
+* The growth of hold cells (695) was not counted by net. 100 are the
+  output port delay cells of run 27's fix.
+* The placed cells other than the spares, 56,005, miss release 1.1's
+  target of 55,000.
+* The trial of the spares' form ran on two groups. Its equiv failure on a
+  spare ahead of a working flip-flop was not reproduced on run 24's full
+  layout, whose 39 such spares passed equiv, so the rule that spares close
+  their chains rests on the trial alone.
