@@ -179,9 +179,10 @@ include tools/equiv.mk
 
 # Steps run in turn and are timed, and the first failure ends the run. A
 # sign-off run with --only or --early passes only with SIGNOFF PARTIAL.
-# The fetch, stream and notification negatives (nine bench builds) and the
-# bench of level ame_1ghz are left to make signoff, since with them CI would
-# run past its time limit.
+# The fetch, stream, notification and port-rule negatives (thirteen bench
+# builds), the scoreboard depths from 24 to 32 (nine more) and the bench of
+# level ame_1ghz are left to make signoff, since with them CI would run past
+# its time limit.
 ci:
 	@begin=$$(date +%s); \
 	step() { \
@@ -430,6 +431,8 @@ signoff:
 	  run fetch-negative    $$checks fetch-negative || status=1; \
 	  run stream-negative   $$checks stream-negative || status=1; \
 	  run ntf-negative      $$checks notification-negative || status=1; \
+	  run port-negative     $$checks port-negative || status=1; \
+	  run bench-depths      $$checks bench-depths || status=1; \
 	  exit $$status ) & check_lane=$$!; \
 	status=0; \
 	wait $$signoff_lane || status=1; \
