@@ -129,7 +129,8 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 drop ``reg_req`` for at least one cycle before the next access. The engine
 raises ``reg_ack`` for exactly one cycle for each access that no reset of the
 register port cuts (section 6). An access takes about ten ``reg_clk`` cycles,
-because it crosses into the core domain and back.
+because it crosses into the core domain and back. ``reg_clk`` may stop between
+register accesses.
 
 2.6 Clocks, resets and test
 ---------------------------
@@ -194,7 +195,7 @@ Bits       Field                Meaning
 The word offset is ``offset[31:3]``. An atomic addresses word
 ``base + offset[31:3]`` (modulo 2^49) and needs ``offset[31:3] < window``. A put
 writes its argument words in order, one request each, to words
-``base + offset[31:3]`` onwards; it writes four words for each argument beat and
+``base + offset[31:3]`` onwards (modulo 2^49); it writes four words for each argument beat and
 needs ``offset[31:3] + 4 x beats <= window``. A put with no argument beat writes
 nothing. A message that fails its window check makes no request, counts in
 ``ERR_WINDOW``, and returns a reply with status 2 if it asked for one. A message
@@ -239,7 +240,7 @@ Bits       Field                Meaning
 9:8        ``status``           0 done, 1 compare failed, 2 window error, 3 handler error
 31:16      ``message_id``       header field
 63:32      ``source``           header field
-127:64     ``value``            atomics: the word's value before the operation; else 0
+127:64     ``value``            atomics: the word's value before the operation; 0 on errors and for puts
 176:128    ``address``          first word of the put (also with no argument beat) or the atomic's word; 0 on errors
 =========  ===================  ============================================
 
@@ -290,13 +291,14 @@ at the rate of the other atomics.
 4.1 Dispatch and latency
 ------------------------
 
-Messages are dispatched in arrival order. Each takes an argument slot when its
-header is accepted, and ``rx_tready`` stays low while no slot is free. Atomics
-release their slot when their operands are captured, puts after their last
-word has been read from the argument store, and host handlers when the host
-releases them. A put or host handler is not dispatched before its last argument
-beat has been written, so the host and the put always read the message's own
-arguments.
+Messages are dispatched in arrival order. Each is counted against the free
+slots when its header is accepted, and ``rx_tready`` stays low while none is
+left. The slot that it takes may be one that the host releases after that.
+Atomics release their slot when their operands are captured, puts after their
+last word has been read from the argument store, and host handlers when the
+host releases them. A put or host handler is not dispatched before the last beat
+of its message has been taken, so the host and the put always read the
+message's own arguments.
 
 Without contention, an atomic's read request is offered on ``ac_req_valid``
 exactly five cycles after the cycle of its header's handshake: the header is in
@@ -355,7 +357,8 @@ A read of a slot that the host owns returns its half. A read with
 for a new message once that read has left the argument store, so the read always
 returns the old message's words. A read or release of a slot that the host does
 not own returns ``host_arg_rsp_error`` set with zero data, frees nothing and
-counts in ``ERR_HOST``.
+counts in ``ERR_HOST``. A read taken at the edge of its slot's notification
+handshake is served as the owner's, and one taken before that edge is refused.
 
 4.6 Descriptor table writes
 ---------------------------
@@ -373,7 +376,8 @@ one cycle.
 ============
 
 Registers are 32 bits wide at byte addresses. Unmapped addresses read zero and
-ignore writes, and every access is acknowledged. The counters count events in
+ignore writes, and every access is acknowledged. Register bits that are not
+listed read zero, and ``DESC_COMMIT`` reads zero. The counters count events in
 the core domain, wrap at 2^32, and are cleared by the core reset and by a write
 of any value (access WC).
 
@@ -483,5 +487,7 @@ In functional mode ``test_mode`` and ``scan_en`` are 0. In scan shift both are
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed: each domain is in
 reset from the first rising edge of its clock at which its reset port is low,
-and leaves reset at the first rising edge at which it is high, so that the
-tester controls the reset while the synchronizer flip-flops sit in a chain.
+and leaves reset at the first rising edge at which it is high, and every valid,
+ready and acknowledge of the domain follows its reset port within the cycle.
+The tester thus controls the reset while the synchronizer flip-flops sit in a
+chain.

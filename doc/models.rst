@@ -158,9 +158,10 @@ be settled in the model and must hold in the RTL.
 * A put at SB waits while the write-back buffer is full, and an RMW waits when
   ``cand_valid`` is low, when no credit is left, or when the port output
   register is full and ``ac_req_ready`` is low.
-* Host ownership is judged when the engine takes the host request. A stray
-  request that crosses the notification for its slot is served as the owner's.
-  The model takes stray requests at once to keep this race out of the check.
+* Host ownership is judged when the engine takes the host request. A request
+  taken at the edge of its slot's notification handshake is served as the
+  owner's, and one taken before that edge is refused. The model takes stray
+  requests at once to keep this race out of the check.
 * The owned bit is cleared when the releasing read is taken, and the slot is
   freed when that read leaves the banks, so a repeated release is flagged.
 

@@ -253,8 +253,9 @@ that read's data. Replies do not leave in order of arrival. Ahead of a stored
 reply leave at most the 66 other replies that hold credits and one passing reply
 for each macro read up to its own, so a stored reply leaves after at most about
 twice the 67 credits in replies. The testbench holds every reply to 134 cycles of
-``reply_tready`` from its completion while transmit takes one reply every two
-cycles behind a backed-up queue, and reports the oldest (``test=reply``).
+``reply_tready`` from the cycle in which its reply header is pushed to the reply
+generator while transmit takes one reply every two cycles behind a backed-up
+queue, and reports the oldest (``test=reply``).
 The interface allows replies in any order (interface, section 4.4).
 
 The descriptor table has no write mask, so the register port stages a whole
