@@ -434,8 +434,8 @@ engine can neither tell a header from an argument beat nor trust a tag or a
 slot that the other side still holds after a reset of its own. A register
 access that is pending when the core enters reset waits, with ``reg_ack`` low,
 until the core is out of reset, and then runs from the start. An access that
-the core had performed before the reset runs a second time if its acknowledge
-had not yet reached the register port.
+the core had performed before the reset does not run again: its acknowledge
+stands through the reset until the register port has taken it.
 
 ``reg_rst_n`` resets the register-port domain alone, and core traffic is not
 affected. The reset drops the request of an access in flight, and no
@@ -457,7 +457,7 @@ Reset, and state of the access     Effect of the access    ``reg_ack``          
 ``reg_rst_n``, not yet performed   none                    none                    repeats it
 ``reg_rst_n``, performed           whole, once             none                    repeats it
 ``rst_n``, not yet performed       whole, once             after the core reset    waits
-``rst_n``, performed               whole, once or twice    before or after it      waits
+``rst_n``, performed               whole, once             before, in or after it  waits
 =================================  ======================  ======================  ==========
 
 The requester cannot tell whether a cut access took effect, and repeats it

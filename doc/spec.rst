@@ -66,7 +66,10 @@ is stated in the interface document, section 6.
 The only signals that cross between ``clk`` and ``reg_clk`` are the register
 port's request and acknowledge levels, each through a two-flop synchronizer.
 The address, write data and read data are held stable by the four-phase
-handshake while they are sampled in the other domain.
+handshake while they are sampled in the other domain. The core's acknowledge
+falls only once the request has fallen, through a core reset too, so a
+performed access never runs twice and its read data stay put until the
+register side has taken them.
 
 Clock gates are the kit's integrated clock gate behind one wrapper, with the test
 enable on ``scan_en``. A gate clocks every register group that has an enable,
@@ -151,10 +154,12 @@ a second fetch-add to the word reads the old value and one update is lost.
 4.4 Responses, release, write-back buffer and request port
 -----------------------------------------------------------
 
-Each entry takes a response by its own decode of the tag and its own pending
-bit. Entry i accepts a response when the response is valid, the tag is i and
-the entry is pending (``response_valid && tag == i && entry_pending[i]``).
-The tag does not select ``entry_pending`` through a 32:1 multiplexer, so the
+An entry is pending from the cycle after the cache takes its read, not from its
+allocation, because the read can wait in the request port's output queue; a
+response with its tag before then is a stray. Each entry takes a response by
+its own decode of the tag and its own pending bit. Entry i accepts a response
+when the response is valid, the tag is i and the entry is pending
+(``response_valid && tag == i && entry_pending[i]``). The tag does not select ``entry_pending`` through a 32:1 multiplexer, so the
 late tag reaches each entry's data gate through its decode and one AND. A
 response is accepted when any entry accepts it (the OR of the entries'
 accepts), and the stray flag is registered from a valid response that no entry
@@ -171,11 +176,13 @@ free (4.2). The write-back buffer yields the request port to a read of another
 word, so the read that reuses a just-released entry is never pushed back by
 that entry's own write-back. It goes ahead of a put word.
 
-The accept and release of release 2.0 change no register and no cycle.
-``make equiv-release13`` proves the RTL equal to release 1.3's RTL with the
-equivalence tool (exit 0). Its negative, ``make equiv-release13-fails``, ends
-in a difference on a copy of the RTL in which entry 3 accepts a response
-whether it is pending or not (section 10.4).
+The accept and release of release 2.0 change no register and no cycle:
+``make equiv-release13`` proved the RTL equal to release 1.3's RTL with the
+equivalence tool at commit 0a41f4b (exit 0). It cannot hold from release 2.3
+on, which sets the pending bit later by design, and is run only at 0a41f4b.
+Its negative, ``make equiv-release13-fails``, ends in a difference on a copy
+of the RTL in which entry 3 accepts a response whether it is pending or not
+(section 10.4).
 
 4.5 Reply credits
 -----------------
@@ -236,7 +243,10 @@ Reply queue           ``fakeram7_64x256``  1      33.25 x 46.8      one write or
 
 Each 32-byte beat writes four banks in one cycle, and the two halves of a slot,
 and of consecutive even and odd slots, sit in different banks. Bank ports are
-given to receive writes first, then put reads, then host reads.
+given to receive writes first, then put reads, then host reads. A host read's
+ownership is judged when the read is taken, from the owned bit, a notification
+handshake in the same cycle and the releasing reads queued ahead of it, and is
+carried with the read while it waits for its banks.
 
 The reply queue feeds the output register from a three-place prefetch. Its
 occupancy counts the prefetch places that hold a reply and a macro read in
@@ -260,7 +270,12 @@ The interface allows replies in any order (interface, section 4.4).
 
 The descriptor table has no write mask, so the register port stages a whole
 128-bit descriptor and commits it with one table write. A message sees either
-the old or the new descriptor.
+the old or the new descriptor. A header reads the table when it leaves the
+receive input register, which an output that holds the engine can delay. So
+while a commit waits, each header in the input or skid register reads the
+table in a cycle that no launch uses and keeps the 87 descriptor bits that
+messages use beside it, and takes them along to its launch. The commit waits
+only for these reads.
 
 The kit's models OR each write into the old contents and drive X without
 ``ce_in``, and ``fakeram7_64x256`` ships without a model, so the project has its
@@ -694,13 +709,16 @@ Run                        Sign-off     Content
 ``test=random``, seed 2    extra        the same with another seed
 ``test=hazard``            own, extra   same-word hazards around a stalled request port
 ``test=reply``             own, extra   reply back-pressure, credits and reply age
-``test=slots``             own, extra   receive gaps, slot reuse, table writes in a hold
-``test=errors``            own          error cases, host misuse, stray responses, registers
+``test=slots``             own, extra   receive gaps, slot reuse, table writes in a hold,
+                                        commits while an output holds the engine
+``test=errors``            own          error cases, host misuse, stray responses (also on
+                                        a read not yet taken by the cache), registers
 ``test=core_reset``        own          core resets with a commit pending, in mid-traffic
-                                        with a notification held, and between argument
-                                        beats
+                                        with a notification held, between argument beats,
+                                        and swept over register accesses
 ``test=reg_reset``         own, extra   register-port resets that cut accesses
-``test=counterexamples``   own, extra   scoreboard cases of the protocol models
+``test=counterexamples``   own, extra   scoreboard cases of the protocol models, host reads
+                                        taken before their slot's notification
 ``test=test_mode``         own          both resets in test mode, a core reset with a
                                         notification held
 ``test=reset_commit``      extra        commits held across core resets (section 10.2)
@@ -793,8 +811,9 @@ reach is not exposed by this run.
 ------------------------
 
 Each check of this section, each check that release 2.0 adds (sections
-4.4 and 6) and each that release 2.1 adds (section 10.1) is seen to fail on
-a bad input in tests/cases/, most of them copies made by a generator there. The targets and their first failing lines are
+4.4 and 6), each that release 2.1 adds (section 10.1) and each port-rule
+test of release 2.3 (section 10.1) is seen to fail on a bad input in
+tests/cases/, most of them copies made by a generator there. The targets and their first failing lines are
 listed below.
 
 ====================================  ==================================  ==========================================
@@ -833,6 +852,21 @@ Target                                Bad input                           Failin
 ``make notification-negative``        check armed with no notification    ``bench: no notification held at the
                                       offered                             core reset`` in ``test=core_reset``
                                       (``unheld_notification.py``)        at 1.0 ns
+``make port-negative``                core reset clears the register      ``core reset 15 edges after the request of
+                                      acknowledge (``port_faults.py``)    a read, 18 edges long: access 2 reads
+                                                                          ... from 001c, expected ...`` in
+                                                                          ``test=core_reset``
+``make port-negative``                entry pending from its allocation   ``stray 1 cycles after the read is offered
+                                      (``port_faults.py``)                and 0 before it is taken, 0 reads ahead:
+                                                                          word ... holds ..., expected ...`` in
+                                                                          ``test=errors``
+``make port-negative``                commit waits while a header that    ``commit of an unused handler 220 with
+                                      has waited sits in the input or     host_ntf_ready low and the receive
+                                      skid register (``port_faults.py``)  stream offering a beat: no reg_ack within
+                                                                          16 reg_clk cycles of the request`` in
+                                                                          ``test=slots``
+``make port-negative``                host read judged at the head of     ``host argument response error 0,
+                                      its places (``port_faults.py``)     expected 1`` in ``test=counterexamples``
 ``make check-abstract-fails``         ``rx_tdata[0]`` moved one M6        ``FAIL pin rx_tdata[0]: port 1 lost M6
                                       pitch (``move_pin.py``)             RECT 0 71.296 0.069 71.328; port 1
                                                                           gained M6 RECT 0 71.36 0.069 71.392``
@@ -853,7 +887,12 @@ pass. It builds the bench four times and runs in ``make signoff``. ``make
 stream-negative`` runs ``test=errors`` the same way at 1.176 and 1.0 ns,
 and ``make notification-negative`` runs its copies of the testbench at
 1.0 ns, where the traffic alone leaves no notification held. Both run in
-``make signoff``.
+``make signoff``. ``make port-negative`` runs the run that holds each
+port-rule test on its copy of the RTL with that repair undone, with the
+binds, and builds the bench four times; it runs in ``make signoff``, as does
+``make bench-depths``, which runs ``test=core_reset``, ``test=errors``,
+``test=slots`` and ``test=counterexamples`` at every scoreboard depth from 24
+to 32 and at 1.176 and 1.0 ns.
 
 ``make check-abstract-fails`` makes both copies from release 1.3's abstract
 and passes only when the check fails on each and names its fault. The class

@@ -22,10 +22,10 @@ CASES = {
                       "assign commit_access = !access_write || (access_address == ADDRESS_DESC_COMMIT);"),
                      ("ame_rx.sv", RX_READY, "&& !commit_request));")],
     "commit_holds": [("ame_rx.sv",
-                      "  assign commit_grant = !(skid_valid && skid_beat.header)",
+                      "  assign commit_grant = !(skid_waiting && !skid_secured)",
                       "  logic table_busy_late;\n"
                       "  always_ff @(posedge clk) table_busy_late <= table_busy;\n"
-                      "  assign commit_grant = !(skid_valid && skid_beat.header)"),
+                      "  assign commit_grant = !(skid_waiting && !skid_secured)"),
                      ("ame_rx.sv",
                       "&& !table_busy && place_free;",
                       "&& !table_busy && !table_busy_late && place_free;")],
