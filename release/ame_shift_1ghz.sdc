@@ -19,10 +19,10 @@
 # in this mode.
 #
 # clock    corner    mean   early    late  reference register
-# clk      SS       307.9   272.2   343.6  u_slot_list.free[81]$_DFFE_PP_/CLK
-# clk      FF       185.2   164.3   206.1  u_slot_list.free[209]$_DFFE_PP_/CLK
-# reg_clk  SS       177.3   157.5   198.3  u_reg_port.acknowledge_pulse$_DFF_P_/CLK
-# reg_clk  FF       103.4    92.3   115.1  u_reg_port.u_acknowledge_sync.first_stage$_DFF_P_/CLK
+# clk      SS       302.6   266.9   338.6  spare_32_sdfh_1/CLK
+# clk      FF       180.6   159.6   201.7  u_reply_gen.output_valid$_DFF_P_/CLK
+# reg_clk  SS       167.1   146.9   186.9  u_reg_port.settle[0]$_DFF_P_/CLK
+# reg_clk  FF        98.2    86.8   109.4  u_reg_reset_sync.first_stage$_DFF_P_/CLK
 
 #---------------------------------------------------------------------------
 # Speed grade
@@ -65,44 +65,44 @@ set_load 4 [all_outputs]
 #---------------------------------------------------------------------------
 
 # Core interfaces
-set_input_delay  -clock clk     -max  2343.6 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
+set_input_delay  -clock clk     -max  2338.6 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
     ac_rsp_valid host_arg_req_half host_arg_req_release host_arg_req_slot[*] host_arg_req_valid \
     host_arg_rsp_ready host_ntf_ready reply_tready rx_tdata[*] rx_tlast rx_tvalid}]
-set_input_delay  -clock clk     -min   272.2 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
+set_input_delay  -clock clk     -min   266.9 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
     ac_rsp_valid host_arg_req_half host_arg_req_release host_arg_req_slot[*] host_arg_req_valid \
     host_arg_rsp_ready host_ntf_ready reply_tready rx_tdata[*] rx_tlast rx_tvalid}]
-set_output_delay -clock clk     -max  1656.4 [get_ports {ac_req_addr[*] ac_req_data[*] \
+set_output_delay -clock clk     -max  1661.4 [get_ports {ac_req_addr[*] ac_req_data[*] \
     ac_req_tag[*] ac_req_valid ac_req_write ac_rsp_ready host_arg_req_ready host_arg_rsp_data[*] \
     host_arg_rsp_error host_arg_rsp_valid host_ntf_data[*] host_ntf_valid reply_tdata[*] \
     reply_tvalid rx_tready}]
-set_output_delay -clock clk     -min  -272.2 [get_ports {ac_req_addr[*] ac_req_data[*] \
+set_output_delay -clock clk     -min  -266.9 [get_ports {ac_req_addr[*] ac_req_data[*] \
     ac_req_tag[*] ac_req_valid ac_req_write ac_rsp_ready host_arg_req_ready host_arg_rsp_data[*] \
     host_arg_rsp_error host_arg_rsp_valid host_ntf_data[*] host_ntf_valid reply_tdata[*] \
     reply_tvalid rx_tready}]
 
 # Register port
-set_input_delay  -clock reg_clk -max  2198.3 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
-set_input_delay  -clock reg_clk -min   157.5 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
-set_output_delay -clock reg_clk -max  1801.7 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -min  -157.5 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay  -clock reg_clk -max  2186.9 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
+set_input_delay  -clock reg_clk -min   146.9 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
+set_output_delay -clock reg_clk -max  1813.1 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -min  -146.9 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan chains: chain 16 is the register-port chain
-set_input_delay  -clock clk     -max  2343.6 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
+set_input_delay  -clock clk     -max  2338.6 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
     scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay  -clock clk     -min   272.2 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
+set_input_delay  -clock clk     -min   266.9 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
     scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_output_delay -clock clk     -max  1656.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+set_output_delay -clock clk     -max  1661.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock clk     -min  -272.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+set_output_delay -clock clk     -min  -266.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay  -clock reg_clk -max  2198.3 [get_ports {scan_in[16]}]
-set_input_delay  -clock reg_clk -min   157.5 [get_ports {scan_in[16]}]
-set_output_delay -clock reg_clk -max  1801.7 [get_ports {scan_out[16]}]
-set_output_delay -clock reg_clk -min  -157.5 [get_ports {scan_out[16]}]
+set_input_delay  -clock reg_clk -max  2186.9 [get_ports {scan_in[16]}]
+set_input_delay  -clock reg_clk -min   146.9 [get_ports {scan_in[16]}]
+set_output_delay -clock reg_clk -max  1813.1 [get_ports {scan_out[16]}]
+set_output_delay -clock reg_clk -min  -146.9 [get_ports {scan_out[16]}]
 
 #---------------------------------------------------------------------------
 # Resets
@@ -118,10 +118,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The bound above ignores the reference arrival that the source counts
 # in these outputs' delays. The numbers hold that arrival, so it comes
 # off the bound here.
-set_max_delay 9656.4 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_ports \
+set_max_delay 9661.4 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_ports \
     {ac_req_valid ac_rsp_ready host_arg_req_ready host_arg_rsp_valid host_ntf_valid reply_tvalid \
     rx_tready}]
-set_max_delay 9801.7 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_ports \
+set_max_delay 9813.1 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_ports \
     {reg_ack}]
 
 # No hold check into a synchronizer on an asynchronous reset.
