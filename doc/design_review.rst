@@ -118,7 +118,7 @@ directed test on the design as it stands.
    * - S3
      - medium
      - The block's extraction sees the reserved M7 tracks empty, so the chip's bus wires 32 nm from every block M7 wire are missing from setup, hold, slew and the hand-off views.
-     - Clock trunks stay on M5 and M6; the ECO repairs slew, setup and hold in two rounds against an extraction with a wire on every reserved track, coupling doubled at SS and dropped at FF; the Liberty views and hand-off SPEFs come from the same parasitics, and the GDS keeps the tracks empty
+     - Clock trunks stay on M5 and M6; the ECO repairs slew, setup and hold in three rounds against an extraction with a wire on every reserved track, coupling doubled at SS and dropped at FF; the Liberty views and hand-off SPEFs come from the same parasitics, and the GDS keeps the tracks empty
      - ``make coupled-timing`` (own check with wires on every reserved track, grounded and switching), ``make check-clock-layers`` (no trunk wire above M6)
    * - S4
      - high

@@ -551,8 +551,9 @@ reserved tracks empty. The ECO extracts the routed layout once more with a
 wire on every reserved track and folds each coupling to one into a grounded
 capacitor, doubled at SS (a bus bit switching against the block's wire) and
 dropped at FF (switching with it). It repairs slew, setup and hold against
-those parasitics in two rounds, the second against the first one's result,
-since nets that it routes anew can land beside a bus wire. The Liberty views
+those parasitics in three rounds, each against the last one's result,
+since nets that it routes anew, and neighbours that the router moves, can
+land beside a bus wire. The Liberty views
 and the SPEF files handed over are made from the same parasitics of the
 final layout. The GDS keeps the reserved tracks empty.
 

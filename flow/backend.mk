@@ -44,6 +44,10 @@ $(COUPLED)/eco/SS.spef $(COUPLED)/eco/FF.spef &: $(BUILD)/7_eco_first.odb $(STAM
 	COUPLED_DEF=$(BUILD)/7_eco_first.def COUPLED_DIR=$(COUPLED)/eco \
 	    $(EXTRACT_COUPLED) 2>&1 | tee $(BUILD)/7_coupled.log
 
+$(COUPLED)/eco_second/SS.spef $(COUPLED)/eco_second/FF.spef &: $(BUILD)/7_eco_second.odb $(STAMPS)/coupled.hash
+	COUPLED_DEF=$(BUILD)/7_eco_second.def COUPLED_DIR=$(COUPLED)/eco_second \
+	    $(EXTRACT_COUPLED) 2>&1 | tee $(BUILD)/7_coupled_second.log
+
 endif
 
 $(COUPLED)/final/SS.spef $(COUPLED)/final/FF.spef &: $(BUILD)/8_final.odb $(STAMPS)/coupled.hash
@@ -51,22 +55,30 @@ $(COUPLED)/final/SS.spef $(COUPLED)/final/FF.spef &: $(BUILD)/8_final.odb $(STAM
 	    $(EXTRACT_COUPLED) 2>&1 | tee $(BUILD)/8_coupled.log
 
 #---------------------------------------------------------------------------
-# ECO in two rounds
+# ECO in three rounds
 #---------------------------------------------------------------------------
 
 # The ECO repairs against the folded files, but the nets that it routes
 # anew may land beside a chip wire. In a trial build on this flow, one
 # round left a hold cell that it had sized down driving 8 um of new M7 wire
 # at 117 ps of slew, so a second round repairs against the first round's
-# result. The stage itself, 7_eco.odb, is the second round.
+# result. The router also moves untouched neighbours: in run 32 the second
+# round buffered one scoreboard data net into the completion select, and
+# the router laid its twin into the same gate beside a chip wire, at 107.6
+# ps of slew with the buses switching. A third round repairs against the
+# second's result. The stage itself, 7_eco.odb, is the third round.
 ifndef ROUTED_START
 $(BUILD)/7_eco_first.odb: $(STAMPS)/eco.hash $(COUPLED)/route/SS.spef $(COUPLED)/route/FF.spef
 	ECO_SPEF_DIR=$(COUPLED)/route ECO_OUTPUT=$(BUILD)/7_eco_first \
 	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco_first.log
 
-$(BUILD)/7_eco.odb: $(COUPLED)/eco/SS.spef $(COUPLED)/eco/FF.spef
-$(BUILD)/7_eco.odb: private export ECO_SPEF_DIR := $(COUPLED)/eco
-$(BUILD)/7_eco.odb: private export ECO_INPUT := $(BUILD)/7_eco_first.odb
+$(BUILD)/7_eco_second.odb: $(COUPLED)/eco/SS.spef $(COUPLED)/eco/FF.spef
+	ECO_SPEF_DIR=$(COUPLED)/eco ECO_INPUT=$(BUILD)/7_eco_first.odb ECO_OUTPUT=$(BUILD)/7_eco_second \
+	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco_second.log
+
+$(BUILD)/7_eco.odb: $(COUPLED)/eco_second/SS.spef $(COUPLED)/eco_second/FF.spef
+$(BUILD)/7_eco.odb: private export ECO_SPEF_DIR := $(COUPLED)/eco_second
+$(BUILD)/7_eco.odb: private export ECO_INPUT := $(BUILD)/7_eco_second.odb
 endif
 
 #---------------------------------------------------------------------------
