@@ -19,8 +19,8 @@
 # in this mode.
 #
 # clock    corner    mean   early    late  reference register
-# clk      SS       284.8   249.8   319.8  u_engine.u_scoreboard.g_entry[29].payload[114]$_DFF_P_/CLK
-# clk      FF       168.5   149.0   187.9  u_engine.u_scoreboard.stage_payload[87]$_DFF_P_/CLK
+# clk      SS       284.8   249.7   319.9  u_engine.u_scoreboard.g_entry[31].payload[92]$_DFF_P_/CLK
+# clk      FF       168.5   149.2   187.8  u_engine.u_scoreboard.g_entry[8].address[15]$_DFF_P_/CLK
 # reg_clk  SS       160.9   141.5   180.4  u_reg_port.held_data[16]$_DFF_P_/CLK
 # reg_clk  FF        93.8    82.6   104.3  u_reg_port.held_data[5]$_DFF_P_/CLK
 
@@ -68,31 +68,31 @@ set_load 4 [all_outputs]
 #---------------------------------------------------------------------------
 
 # Receive and reply streams
-set_input_delay  -clock clk     -max   657.9 [get_ports {reply_tready rx_tdata[*] rx_tlast \
+set_input_delay  -clock clk     -max   657.8 [get_ports {reply_tready rx_tdata[*] rx_tlast \
     rx_tvalid}]
-set_input_delay  -clock clk     -min   149.0 [get_ports {reply_tready rx_tdata[*] rx_tlast \
+set_input_delay  -clock clk     -min   149.2 [get_ports {reply_tready rx_tdata[*] rx_tlast \
     rx_tvalid}]
-set_output_delay -clock clk     -max   282.1 [get_ports {reply_tdata[*] reply_tvalid rx_tready}]
-set_output_delay -clock clk     -min  -149.0 [get_ports {reply_tdata[*] reply_tvalid rx_tready}]
+set_output_delay -clock clk     -max   282.2 [get_ports {reply_tdata[*] reply_tvalid rx_tready}]
+set_output_delay -clock clk     -min  -149.2 [get_ports {reply_tdata[*] reply_tvalid rx_tready}]
 
 # Atomic-cache port
-set_input_delay  -clock clk     -max   717.9 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
+set_input_delay  -clock clk     -max   717.8 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
     ac_rsp_valid}]
-set_input_delay  -clock clk     -min   149.0 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
+set_input_delay  -clock clk     -min   149.2 [get_ports {ac_req_ready ac_rsp_data[*] ac_rsp_tag[*] \
     ac_rsp_valid}]
-set_output_delay -clock clk     -max   342.1 [get_ports {ac_req_addr[*] ac_req_data[*] \
+set_output_delay -clock clk     -max   342.2 [get_ports {ac_req_addr[*] ac_req_data[*] \
     ac_req_tag[*] ac_req_valid ac_req_write ac_rsp_ready}]
-set_output_delay -clock clk     -min  -149.0 [get_ports {ac_req_addr[*] ac_req_data[*] \
+set_output_delay -clock clk     -min  -149.2 [get_ports {ac_req_addr[*] ac_req_data[*] \
     ac_req_tag[*] ac_req_valid ac_req_write ac_rsp_ready}]
 
 # Host notifications and argument reads
-set_input_delay  -clock clk     -max   777.9 [get_ports {host_arg_req_half host_arg_req_release \
+set_input_delay  -clock clk     -max   777.8 [get_ports {host_arg_req_half host_arg_req_release \
     host_arg_req_slot[*] host_arg_req_valid host_arg_rsp_ready host_ntf_ready}]
-set_input_delay  -clock clk     -min   149.0 [get_ports {host_arg_req_half host_arg_req_release \
+set_input_delay  -clock clk     -min   149.2 [get_ports {host_arg_req_half host_arg_req_release \
     host_arg_req_slot[*] host_arg_req_valid host_arg_rsp_ready host_ntf_ready}]
-set_output_delay -clock clk     -max   402.1 [get_ports {host_arg_req_ready host_arg_rsp_data[*] \
+set_output_delay -clock clk     -max   402.2 [get_ports {host_arg_req_ready host_arg_rsp_data[*] \
     host_arg_rsp_error host_arg_rsp_valid host_ntf_data[*] host_ntf_valid}]
-set_output_delay -clock clk     -min  -149.0 [get_ports {host_arg_req_ready host_arg_rsp_data[*] \
+set_output_delay -clock clk     -min  -149.2 [get_ports {host_arg_req_ready host_arg_rsp_data[*] \
     host_arg_rsp_error host_arg_rsp_valid host_ntf_data[*] host_ntf_valid}]
 
 # Register port
@@ -106,16 +106,16 @@ set_output_delay -clock reg_clk -min   -82.6 [get_ports {reg_ack reg_rdata[*]}]
 #---------------------------------------------------------------------------
 
 # Chain 16 is the register-port chain; chains 0 to 15 are on the core clock.
-set_input_delay  -clock clk     -max  2187.9 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
+set_input_delay  -clock clk     -max  2187.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
     scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay  -clock clk     -min   149.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
+set_input_delay  -clock clk     -min   149.2 [get_ports {scan_in[0] scan_in[1] scan_in[2] \
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] \
     scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_output_delay -clock clk     -max  1812.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+set_output_delay -clock clk     -max  1812.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock clk     -min  -149.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
+set_output_delay -clock clk     -min  -149.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] \
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay  -clock reg_clk -max  2104.3 [get_ports {scan_in[16]}]
