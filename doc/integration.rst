@@ -9,19 +9,22 @@ Redwing-AME dispatch engine: integration notes
 ASAP7, with ten fake RAM macros inside it, under the long-life grade of the
 specification (*Redwing-AME dispatch engine: specification*, section 8). One
 layout serves two speed grades, 850 MHz (``clk``, 1.176 ns) and 1 GHz
-(1.0 ns), and it is built at 1 GHz. It is released as version 2.2,
-commit 4602399, with a sign-off level for each grade, ``ame`` at 850 MHz
-and ``ame_1ghz`` at 1 GHz. Its record run, run 28, gave SIGNOFF PASS at
-both levels, and its release run, run 29, gave SIGNOFF PASS at both
+(1.0 ns), and it is built at 1 GHz. It is released as version 2.3,
+commit 28cca7f, with a sign-off level for each grade, ``ame`` at 850 MHz
+and ``ame_1ghz`` at 1 GHz. Its record run, run 34, gave SIGNOFF PASS at
+both levels, and its release run, run 35, gave SIGNOFF PASS at both
 levels under the release bars.
-Release 2.2 respins the base layers of release 2.1's layout with 63 spare
-cell groups and a metal-programmable revision field (section 10), with the
-pins, outline, macros and function of release 2.1, so it drops into the
-chip in release 2.1's place. Its GDS, netlist, parasitics, Liberty views,
-hand-off SDCs and scan chain description are new. Figures below come from
-run 28 where they depend on the layout, and from run 19 (release 2.0)
-where the section says so. The release notes (*Redwing-AME dispatch
-engine: release notes*, section 2) set them beside release 2.1's.
+Release 2.3 repairs four port rules of the interface specification that
+release 2.2 broke (register acknowledge across a core reset, stray cache
+responses, commits under back-pressure, host reads across a notification)
+and is laid out again from synthesis. The pins, outline, macros, spare
+groups (section 10) and revision field are release 2.2's, so it drops into
+the chip in release 2.2's place. Its GDS, netlist, parasitics, Liberty
+views and hand-off SDCs are new, and so are the scan chain description
+(270 more flip-flops) and the spare cell list. Figures below come from run
+34 where they depend on the layout, and from run 19 (release 2.0) where the
+section says so. The release notes (*Redwing-AME dispatch engine: release
+notes*, section 2) set them beside release 2.2's.
 
 For the chip release 2.0 has the pins, the outline and the function of
 release 1.3. Every pin keeps its place, layer and shape, and ``make
@@ -40,8 +43,8 @@ and the rebuilt views are checked against the hashes of its manifest and
 the figures against run 15's record. A new sign-off run of it needs the
 lock of its own time, because its lock check fails against the lock of a
 later release. Release 1.2 is commit c04579f (run 12, with the record of
-run 11). The views of release 2.2 are in release/, those of releases 2.0 and 2.1
-in release/2.1/, release 1.3's in release/1.3/ and release 1.2's in release/1.2/. Figures that depend on
+run 11). The views of release 2.3 are in release/, those of release 2.2 in
+release/2.2/, those of releases 2.0 and 2.1 in release/2.1/, release 1.3's in release/1.3/ and release 1.2's in release/1.2/. Figures that depend on
 the fake RAMs' typical-only timing views are estimates.
 
 2. Views
@@ -97,7 +100,7 @@ tool writes ``ame.spef``. The manifest hashes then rebuild exactly for all
 views. Two builds of release 2.1's layout from the same commit, each from
 an empty build folder, gave the same SHA-256 for each of its 18 views, and
 the record and release runs of release 2.2 (runs 28 and 29) gave the hashes
-of its manifest for all 19 views. Release 2.1's manifest was written from
+of its manifest for all 19 views, as did runs 34 and 35 for release 2.3. Release 2.1's manifest was written from
 dated files, so its hashes of ``ame.gds``, ``ame_ss.spef`` and
 ``ame_ff.spef`` are the only ones that no later build gives.
 
@@ -173,9 +176,9 @@ are defined in the interface specification.
 
 ``clk`` enters at the south edge and is carried on M5 and M6 to the root at
 the die centre. Its mean insertion delay to the port registers is
-303.6 ps at SS and 180.4 ps at FF, and the
-hand-off SDCs' reference register is reached 266.8 ps early and
-340.4 ps late at SS (SDC headers, run 28). ``reg_clk`` (100 MHz)
+284.8 ps at SS and 168.5 ps at FF, and the
+hand-off SDCs' reference register is reached 249.7 ps early and
+319.9 ps late at SS (SDC headers of run 34's layout). ``reg_clk`` (100 MHz)
 is asynchronous to ``clk`` at both speed grades, and the register port
 crosses by a four-phase handshake of two synchronized levels. Both clocks
 shift the scan chains at 100 MHz in shift mode.
@@ -207,9 +210,9 @@ to the reserved tracks.
 The block was repaired against an extraction with a wire on every reserved
 track, its coupling doubled at SS and dropped at FF. The project's coupled
 timing check (``make coupled-timing``) times the block at 1 GHz with those
-wires grounded and switching (switching, run 28: setup
-+13.2 ps, hold +6.1 ps, data slew
-94.8 ps, clock slew 43.9 ps). The
+wires grounded and switching (switching, run 34: setup
++10.5 ps, hold +6.1 ps, data slew
+94.5 ps, clock slew 41.1 ps). The
 chip's sign-off must still extract the block with its real buses in place.
 
 6. Power
@@ -225,7 +228,7 @@ and the block's M7 straps are one wire wide on its own tracks, a pair every
 5.376 um, inside the M7 obstructions.
 
 The static drop inside the block, against 3% for each rail, is listed below
-from sign-off in run 28, with ideal sources on the M9 pins and each SRAM
+from sign-off in run 34, with ideal sources on the M9 pins and each SRAM
 taken at its Liberty power plus the specification's allowance of its grade
 (2.9 mW at 850 MHz, 3.4 mW at 1 GHz). Sign-off's power figure on the
 workload at TT, with the SRAMs' allowance, is listed beside it.
@@ -233,9 +236,9 @@ workload at TT, with the SRAMs' allowance, is listed beside it.
 ==========================  =========================  =========================
 Figure                      850 MHz                    1 GHz
 ==========================  =========================  =========================
-Static drop, VDD            1.30%                      1.51%
-Static drop, VSS            0.93%                      1.08%
-Power, sign-off figure      47.3 mW                    54.8 mW
+Static drop, VDD            1.32%                      1.53%
+Static drop, VSS            0.94%                      1.09%
+Power, sign-off figure      47.5 mW                    55.1 mW
 Power goal                  48.0 mW                    56.4 mW
 ==========================  =========================  =========================
 
@@ -284,8 +287,8 @@ register's late arrival and a minimum delay from its early one, as the timer
 does with a reference pin, so inputs add the arrival to their budget and
 outputs take it off. Each file lists the arrivals of both corners in its
 header. The reference arrivals of ``clk`` in functional mode are
-340.4 ps late and 266.8 ps early at SS, and
-200.9 ps and 159.9 ps at FF (run 28).
+319.9 ps late and 249.7 ps early at SS, and
+187.8 ps and 149.2 ps at FF (run 34's layout).
 ``make check-handoff-sdc`` times the block with each of the eight hand-off
 files at its corner and grade and with the project's constraints, and
 requires the same worst slacks within a picosecond.
@@ -316,14 +319,15 @@ limits of that sign-off that the chip team must carry are listed below.
   section 4); release 1.1's layouts were judged by the draws of runs 8 to 10, and release
   1.2's by those of runs 11 and 12, and release 1.3's by those of runs 13
   to 15. Release 2.0's layout is judged by the draws of runs 19 and 20,
-  and release 2.2's by those of runs 26 to 29 only. Markers in the rule classes that stock blocks also break are not
+  release 2.2's by those of runs 26 to 29, and release 2.3's by those of
+  runs 34 and 35 only. Markers in the rule classes that stock blocks also break are not
   judged.
-* Hold inside the block is met with +4.1 ps at FF on the block
-  alone (sign-off, run 28). Flat timing of a chip can read hold inside a
+* Hold inside the block is met with +5.2 ps at FF on the block
+  alone (sign-off, run 34). Flat timing of a chip can read hold inside a
   hard block a few picoseconds worse than the block's own timing, from the
   clock that the chip brings to the port and the chip's wires over the
   block. The block keeps no margin for that beyond those
-  +4.1 ps, and no chip-level timing of it was made here. Time the
+  +5.2 ps, and no chip-level timing of it was made here. Time the
   block flat at FF, with ``ame.v`` and ``ame_ff.spef``, in the chip's hold
   sign-off. On the layouts of run 18 the router's extraction, OpenROAD's
   and sign-off's read hold at FF about 1 ps apart.

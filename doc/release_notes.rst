@@ -2,7 +2,105 @@
 Redwing-AME dispatch engine: release notes
 ==========================================================
 
-1. Release 2.2
+1. Release 2.3
+==============
+
+Release 2.3 of ``ame`` repairs four rules of the interface specification
+that release 2.2 broke at its ports, and is laid out again from synthesis
+with them. The pins, outline, macros, speed grades and limits are release
+2.2's, and so are the spare groups and the revision field. One layout serves
+both grades: level ``ame`` signs it off at 850 MHz and level ``ame_1ghz`` at
+1 GHz (*Redwing-AME dispatch engine: specification*, sections 1, 8 and 12).
+``ID`` still reads 0x414D_4501.
+
+Its record run, run 34, on a clean clone of commit 2623f56, built the final
+DEF whose SHA-256 begins 59451ffbe548f340 and gave SIGNOFF PASS at both
+levels, with 29 checks passed at each, and every layout check of its
+own passed. Release 2.3 is commit 28cca7f, which holds run 34's record. Its
+release run, run 35, ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+build folder in a clean clone of that commit, built the same final DEF (SHA-256 beginning 59451ffbe548f340) and gave
+SIGNOFF PASS at level ``ame`` and at level ``ame_1ghz`` under the release
+bars, with 30 checks passed at each (record 20 of 20 against run 34) and
+nothing pending. At both levels the own bench caught every drawn mutant
+and covered 100% of lines and branches. Every own check passed, ``make
+port-negative`` and ``make bench-depths`` among them, and ``make
+check-manifest`` found all 19 views of the manifest equal to their hashes.
+CI (``.ci/run`` in a clean clone of commit 28cca7f, with an empty HOME)
+passed every step in 1,143 s. The sign-off lines
+are in runs/signoff/run34_summary.txt and runs/signoff/run35_summary.txt.
+
+2. Figures of release 2.3
+=========================
+
+The figures of release 2.3 that differ from release 2.2's are listed below,
+from run 34. Release 2.2's are from run 28.
+
+==============================  ========================  =================  =================  ==========
+Figure                          Limit or goal             2.3, 850 MHz       2.3, 1 GHz         2.2 (run 28)
+==============================  ========================  =================  =================  ==========
+Setup at SS (estimate)          no violation              +99.4 ps           +13.4 ps           +132.0 / +40.3
+Hold at FF                      no violation              +5.2 ps            +5.2 ps            +4.1
+Power on the workload           48.0 / 56.4 mW            47.5 mW            55.1 mW            47.3 / 54.8
+Static IR drop, VDD / VSS       3%                        1.32% / 0.94%      1.53% / 1.09%      1.30% / 0.93%
+Placed cells, spares aside      55,000 (release 1.1)      55,954             55,954             56,005
+Registers (synthesized)         none                      16,411             16,411             16,141 (run 30)
+Coupled timing, switching       met, slews in limits      +10.5 ps, 94.5 ps  +10.5 ps, 94.5 ps  +13.2, 94.8
+==============================  ========================  =================  =================  ==========
+
+3. Changes in release 2.3
+=========================
+
+* ``reg_ack``: the core's acknowledge falls only once the register request
+  has, through a core reset too. An access performed before a core reset
+  runs once and returns its own data, and the next access runs
+  (interface, sections 2.5 and 6). Release 2.2 cleared the acknowledge at
+  the reset, so the register side could relaunch the access it had just
+  acknowledged, and that relaunch's acknowledge completed the next access.
+* ``ERR_STRAY``: a scoreboard entry takes a response only from the cycle
+  after the cache has taken its read. A response with the tag of a read
+  still waiting for ``ac_req_ready`` is dropped and counted (interface,
+  section 5). Release 2.2 used it as the read's data.
+* ``DESC_COMMIT``: while a commit waits, the headers in the receive input
+  and skid registers read their descriptors in free table cycles and keep
+  them, so a commit is acknowledged in about ten ``reg_clk`` cycles while an
+  output holds the engine (5 in the bench), and messages taken before its
+  request still see the old descriptor (interface, section 4.6). Release
+  2.2 held the commit, and every access behind it, until the output let go.
+* Host reads: ownership is judged as it stood at the request's handshake
+  and kept with the request (interface, section 4.5). Release 2.2 judged a
+  read at the head of its two places, so a read taken before its slot's
+  notification could be served as the owner's and free the slot.
+* The ECO runs in three rounds: the router moved an untouched net beside a
+  chip wire after the second (run 32).
+* New own checks in ``make signoff``: ``make port-negative`` (each repair
+  undone alone must fail its directed test) and ``make bench-depths`` (the
+  four runs with the directed tests at every scoreboard depth from 24 to 32,
+  at 1.176 and 1.0 ns).
+
+4. Closed and open in release 2.3
+=================================
+
+Closed: the four port faults above.
+
+Open, as in release 2.2 (section 8): the placed cells other than the spares
+exceed release 1.1's target of 55,000 (55,954 in run 34, missed); the
+tree builder's leaf size is set; the ~1 ps hold spread between the router's,
+OpenROAD's and sign-off's extraction; the equivalence target proves the
+placed netlist only; no metal-only change has shown that the spares route;
+the reference model's stray read at an open commit.
+
+New in release 2.3:
+
+* No register-port reset can now meet a ``DESC_COMMIT`` that waits for a
+  receive cycle, since a commit waits only a few cycles; the interface's
+  rule for that case is no longer exercised by ``test=reg_reset``.
+* The directed tests observe the ports only; the waiting header, the bank
+  wait and the queued read are inferred from the stimulus (*Runs 30 to 35*,
+  section 7).
+* Setup at 1 GHz is +13.4 ps against release 2.2's +40.3 ps, on the class
+  from ``host_ntf_ready`` into the owned bits.
+
+5. Release 2.2
 ==============
 
 Release 2.2 of ``ame`` respins the base layers of the 1 GHz layout with
@@ -27,7 +125,7 @@ passed, and all 19 views of the manifest rebuilt to their hashes in both
 runs. The sign-off lines are in runs/signoff/run28_summary.txt and
 runs/signoff/run29_summary.txt.
 
-2. Figures of release 2.2
+6. Figures of release 2.2
 =========================
 
 The figures of release 2.2 that differ from release 2.1's are listed below,
@@ -48,7 +146,7 @@ Reach of the spare groups       25 um                     23.44 um           23.
 Coupled timing, switching       met, slews in limits      +13.2 ps, 94.8 ps  +13.2 ps, 94.8 ps  +11.6, 94.9
 ==============================  ========================  =================  =================  ==========
 
-3. Changes in release 2.2
+7. Changes in release 2.2
 =========================
 
 * 63 spare cell groups of 20 cells, each with two scan flip-flops, NAND,
@@ -77,7 +175,7 @@ Coupled timing, switching       met, slews in limits      +13.2 ps, 94.8 ps  +13
   placed and final databases with ten bad copies, and the revision netlist
   check on the synthesized, placed and final netlists with six bad copies.
 
-4. Closed and open in release 2.2
+8. Closed and open in release 2.2
 =================================
 
 Closed: the dated GDS and SPEF files of release 2.1; every manifest hash
@@ -89,7 +187,7 @@ Missed: the placed cells other than the spares (56,005) exceed release
 cells ahead of output port buffers, against fewer repair buffers (*Runs 24
 to 29*, sections 3 to 5).
 
-Open, as in release 2.1 (section 7):
+Open, as in release 2.1 (section 11):
 
 * The router's extraction, OpenROAD's and sign-off's read hold at FF about
   1 ps apart on one layout, and the cause was not isolated. The hold margin
@@ -111,7 +209,7 @@ New in release 2.2:
   for them is part of the hand-off, and no metal-only change was made on
   the layout to show that the spares route (that is the next release).
 
-5. Release 2.1
+9. Release 2.1
 ==============
 
 Release 2.1 of ``ame`` signs off the 1 GHz grade. It is release 2.0's
@@ -137,7 +235,7 @@ lines and branches. Every own check passed, the stream and notification
 negatives included. Its sign-off lines are in
 runs/signoff/run23_summary.txt.
 
-The figures of release 2.1 are release 2.0's (section 9), from run 22,
+The figures of release 2.1 are release 2.0's (section 13), from run 22,
 except the rows below, which release 2.0 could not give.
 
 ==============================  ========================  =================  =================  ==========
@@ -148,8 +246,8 @@ Mutants, own bench              bars of the command       100%               100
 Atomics, 24 entries             one every 2.7 cycles      2.664              2.664              22
 ==============================  ========================  =================  =================  ==========
 
-6. Changes in release 2.1
-=========================
+10. Changes in release 2.1
+==========================
 
 * ``test=errors`` feeds each of its two full receive streams until the
   commit's acknowledge, so the stream stays full through the register
@@ -172,8 +270,8 @@ Atomics, 24 entries             one every 2.7 cycles      2.664              2.6
   1.176 and 1.0 ns (specification, section 10.4).
 * tb/pending is taken out.
 
-7. Closed and open in release 2.1
-=================================
+11. Closed and open in release 2.1
+==================================
 
 Closed: level ``ame_1ghz``'s ``test=errors``, with the runs that stopped on
 it (gatesim, coverage, mutants), and the mutant of row F6 at 1.0 ns.
@@ -181,7 +279,7 @@ it (gatesim, coverage, mutants), and the mutant of row F6 at 1.0 ns.
 Missed: the placed cells (55,195) exceed release 1.1's own target of
 55,000 by 195.
 
-Open, as in release 2.0 (section 11):
+Open, as in release 2.0 (section 15):
 
 * The router's extraction, OpenROAD's and sign-off's read hold at FF about
   1 ps apart on one layout, and the cause was not isolated. The hold
@@ -206,8 +304,8 @@ New in release 2.1:
   read. ``test=core_reset`` avoids the case. Run 21 lists this and the
   other weaknesses that its search found (section 8 of that record).
 
-8. Release 2.0
-==============
+12. Release 2.0
+===============
 
 Release 2.0 of ``ame`` is the 1 GHz grade. One layout, built at 1 GHz,
 serves both speed grades. Level ``ame`` signs it off at 850 MHz (1.176 ns)
@@ -230,12 +328,12 @@ folder in a clean clone of that commit, built the same final DEF as run 19
 under the release bars with 30 checks passed (record 20 of 20). At level
 ``ame_1ghz`` it gave SIGNOFF FAIL with 26 passed (record 20 of 20, goals 7
 of 7), failing bench, coverage, mutants and gatesim on ``test=errors``
-alone, since the release bars do not accept tb/pending's rows (section 11).
+alone, since the release bars do not accept tb/pending's rows (section 15).
 Every own check passed (runs/signoff/run20_summary.txt). The builds that
 decided the layout's fixes are run 18 (*Run 18: closing the 1 GHz layout*).
 
 Only SIGNOFF PASS counts as signed off. While ``test=errors`` fails at
-level ``ame_1ghz`` (section 11), that level's verdict can be SIGNOFF OPEN at
+level ``ame_1ghz`` (section 15), that level's verdict can be SIGNOFF OPEN at
 best, so the 1 GHz grade of release 2.0 is not signed off, and the aim of
 SIGNOFF PASS at both levels with nothing pending is not met.
 
@@ -248,8 +346,8 @@ lock and fails at both levels (*Redwing-AME dispatch engine: design review*,
 row F2). Its views stay in release/1.3/, beside release 1.2's in
 release/1.2/.
 
-9. Figures of release 2.0
-=========================
+13. Figures of release 2.0
+==========================
 
 The figures of both levels of release 2.0 (run 19) are listed below against
 release 1.3 (run 14, repeated by run 15). A figure of release 1.3 marked
@@ -269,7 +367,7 @@ Host handlers, two beats        one every 2 cycles        2.000           2.000 
 Atomics, latency 62             one every 2 cycles        2.000           2.000              2.000
 Fetches, latency 62             one every 2 cycles        2.000           2.000              2.000
 Dispatch latency                at most 6 cycles          4 (1.2)         4                  4
-Mutants, own bench              bars of the command       100%            100%               stops (section 11)
+Mutants, own bench              bars of the command       100%            100%               stops (section 15)
 Placed cells                    at most 55,000            54,686 (1.2)    55,195 (missed)    55,195 (missed)
 Hold cells                      at most 3,500             1,896 (1.2)     2,191              2,191
 SLVT share                      at most 25%               5.3% (1.2)      9.5%               9.5%
@@ -279,9 +377,9 @@ Die area                        at most 31,887 um2        31,886 um2      31,886
 The placed cells and hold cells stand against release 1.1's own targets,
 which were set at 850 MHz. The placed cells miss theirs by 195 (0.4%): the
 1 GHz repair and the SLVT gate cells added buffers and resized cells, and
-the target was kept and is listed as missed (section 11).
+the target was kept and is listed as missed (section 15).
 
-10. Changes in release 2.0
+14. Changes in release 2.0
 ==========================
 
 * The 1 GHz grade is built on one layout. Each mode's constraints take the
@@ -320,7 +418,7 @@ the target was kept and is listed as missed (section 11).
   (*Redwing-AME dispatch engine: integration notes*, section 8). Release
   1.3's views moved to release/1.3/.
 
-11. Closed and open in release 2.0
+15. Closed and open in release 2.0
 ==================================
 
 Review rows F1 to F4 (design review) are answered by the changes above.
@@ -353,9 +451,9 @@ The items below were left unchecked in run 18 and stay open.
 * The equivalence tool's target proves the placed netlist only, and
   sign-off's equiv and rtl checks judge the final netlist.
 
-The limits of release 1.2 (section 19) still hold.
+The limits of release 1.2 (section 23) still hold.
 
-12. Release 1.3
+16. Release 1.3
 ===============
 
 Release 1.3 of ``ame`` is ECO 1: atomic operation 14, reserved until release
@@ -374,7 +472,7 @@ the rebuilt ones), and every own check passed on both layouts
 (runs/run13_eco1.rst, runs/signoff/run15_summary.txt). Run 14 wrote the
 record, on the build of run 13 (runs/run13_eco1.rst).
 
-13. Figures of release 1.3
+17. Figures of release 1.3
 ==========================
 
 The figures of level ``ame_eco1`` (run 14, repeated by run 15) are listed
@@ -395,7 +493,7 @@ Atomics, latency 62, 32 entries  one every 2 cycles      2.000        2.000
 Mutants, own bench               bars of the command     100%         100%
 ===============================  ======================  ===========  ===========
 
-14. Changes in release 1.3
+18. Changes in release 1.3
 ==========================
 
 * Operation 14 is a fetch: window check, scoreboard entry and tag, the word
@@ -412,7 +510,7 @@ Mutants, own bench               bars of the command     100%         100%
 * The testbench gains ``test=fetch`` and two port checks in every run (no
   write for a fetch, no access to a fetch's word before its response).
 
-15. Closed and open in release 1.3
+19. Closed and open in release 1.3
 ==================================
 
 Review rows E1 to E5 are closed by the tests and runs that they name, and E6
@@ -425,9 +523,9 @@ does on release 1.2's final netlist (runs/run13_eco1.rst, section 5), so
 sign-off's equiv and rtl checks stand alone for it; the hold margin inside
 the block, +4.2 ps at FF, leaves little for a chip's flat timing, which can
 read it a few picoseconds worse (integration notes, section 9). The limits of
-release 1.2 (section 19) still hold.
+release 1.2 (section 23) still hold.
 
-16. Release 1.2
+20. Release 1.2
 ===============
 
 Release 1.2 of ``ame`` is signed off with each SRAM taken at 3 mW or more in
@@ -445,7 +543,7 @@ and gave SIGNOFF PASS under the release bars with 30 checks passed, its
 figures within run 11's record and the nine committed views equal to the
 rebuilt ones, and every own check passed (runs/signoff/run12_summary.txt).
 
-17. Figures of release 1.2
+21. Figures of release 1.2
 ==========================
 
 The figures of release 1.2 (run 11) are listed below against release 1.1.
@@ -474,7 +572,7 @@ Dispatch latency                 at most 6 cycles        4 cycles      4 cycles
 Release 1.1's goal of 25.0 mW held 0.6 mW a macro; the same budget is
 48.0 mW on the new figure (25.0 - 6.0 + 29.0).
 
-18. Changes in release 1.2
+22. Changes in release 1.2
 ==========================
 
 * The power goal is 48.0 mW on sign-off's figure, and the project's own SRAM
@@ -497,7 +595,7 @@ description and the constraints' budgets are unchanged. The Liberty views and
 the reference arrivals in the hand-off SDCs' headers changed with a few
 clock nets (integration notes, section 8).
 
-19. Closed and open in release 1.2
+23. Closed and open in release 1.2
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing
@@ -509,7 +607,7 @@ layout; paths, power and drop through the fake RAMs are estimates; LVS traces
 metal to the cells' pins; the coupled timing check uses a fixed Miller factor
 and no noise analysis.
 
-20. Release 1.1
+24. Release 1.1
 ===============
 
 Release 1.1 of ``ame`` takes back the cells and power that release 1.0 spent
@@ -521,7 +619,7 @@ build folder. Run 10 did so and gave SIGNOFF PASS under the release bars with
 committed views equal to the rebuilt ones, and every own check passed
 (runs/signoff/run10_summary.txt, runs/run08_release.rst).
 
-21. Figures of release 1.1
+25. Figures of release 1.1
 ==========================
 
 The figures of release 1.1 (run 10) are listed below against release 1.0.
@@ -545,7 +643,7 @@ Atomics, latency 62, 32 entries  one every 2 cycles    2.000        2.000
 Dispatch latency                 at most 6 cycles      4 cycles     4 cycles
 ===============================  ====================  ===========  ===========
 
-22. Changes in release 1.1
+26. Changes in release 1.1
 ==========================
 
 * Every SRAM macro's clock is gated by its chip enable. The macros are idle
@@ -564,7 +662,7 @@ The interface, the pins, the outline, the abstract and the constraints'
 budgets are unchanged. The reference arrivals in the hand-off SDCs' headers
 changed with the tree (integration notes, section 8).
 
-23. Closed and open in release 1.1
+27. Closed and open in release 1.1
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing
@@ -573,10 +671,10 @@ each gated SRAM at its Liberty power plus the locked 0.6 mW, below the 3 mW
 that the requirements set, and the locked limit can't be changed here. The
 project's ``make ir-sram`` took each SRAM at 3 mW in its place, until
 release 1.2 closed the item. The known
-limits of release 1.0 (section 27) still hold; the hold slack at FF is now
+limits of release 1.0 (section 31) still hold; the hold slack at FF is now
 +4.3 ps, the clock uncertainty and derates of the grade unchanged.
 
-24. Release 1.0
+28. Release 1.0
 ===============
 
 Release 1.0 of ``ame`` is the flat ASAP7 block of 218.7 x 145.8 um at
@@ -590,7 +688,7 @@ rebuilt ones, and every own check passed (runs/signoff/run06_summary.txt).
 Its views were in release/ and build/handoff/ and
 are described in the integration notes.
 
-25. Figures of release 1.0
+29. Figures of release 1.0
 ==========================
 
 The figures of the release are listed below. They come from run 5, whose
@@ -617,7 +715,7 @@ Line and branch coverage         bars of the command   100% / 100%
 Mutants, own bench               bars of the command   96.7% / 100%
 ===============================  ====================  ======================
 
-26. Changes of release 1.0 since run 4
+30. Changes of release 1.0 since run 4
 ======================================
 
 * A register-port reset no longer lets the next access take the
@@ -630,7 +728,7 @@ Mutants, own bench               bars of the command   96.7% / 100%
 * The committed views are proved equal to a fresh build by sign-off.
 * Clock-gate checkers and hazard covers are bound into the testbench.
 
-27. Closed and open at release 1.0
+31. Closed and open at release 1.0
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing

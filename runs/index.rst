@@ -318,6 +318,66 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows (each level)
      - 10,437
      - runs/signoff/run29_summary.txt
+   * - 30
+     - 2.2 (66ade0a) and the repairs (two forms), scratch builds
+     - final (flow); build A looked ownership up from the input port
+     - +29.2 (2.2), -1.2 (A), +14.6 (B), flow, 1 GHz
+     - 0 (2.2, B), -1.2 (A)
+     - +6.0 / +6.1 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`run30_port_rules`
+   * - 31
+     - release 2.3 candidate (1856011), make release and part of sign-off
+     - views; sign-off slack, power and electrical at both levels
+     - +99.1 (ame), +13.1 (ame_1ghz)
+     - 0
+     - +5.2
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`run30_port_rules`
+   * - 32
+     - release 2.3 candidate (4880323), record run, both levels
+     - sign-off: ame PASS, ame_1ghz PASS; coupled timing FAIL (data slew 107.6 ps)
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0 in 66/330 windows (each level)
+     - n/a
+     - :doc:`run30_port_rules`
+   * - 33
+     - routed database of run 32's commit, scratch ECO trials
+     - ECO with a slew margin (FAIL), third ECO round (PASS), coupled timing
+     - +11.7 / +10.5 (coupled, switching)
+     - 0
+     - +6.1 (coupled)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`run30_port_rules`
+   * - 34
+     - release 2.3 (commit 2623f56), record run, both levels
+     - sign-off of ame (PASS) and ame_1ghz (PASS), with record
+     - +99.4 (ame), +13.4 (ame_1ghz)
+     - 0
+     - +5.2
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,523
+     - runs/signoff/run34_summary.txt
+   * - 35
+     - release 2.3 (commit 28cca7f), release run, both levels
+     - sign-off under the release bars: ame PASS, ame_1ghz PASS, nothing pending
+     - +99.4 (ame), +13.4 (ame_1ghz)
+     - 0
+     - +5.2
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,523
+     - runs/signoff/run35_summary.txt
 
 The M7 jog on a clock trunk in the first build of release 1.1 (commit 57d0882)
 and the route stage rerun on a copy of its clock tree are recorded in
