@@ -179,8 +179,8 @@ include tools/equiv.mk
 
 # Steps run in turn and are timed, and the first failure ends the run. A
 # sign-off run with --only or --early passes only with SIGNOFF PARTIAL.
-# The fetch, stream, notification and port-rule negatives (thirteen bench
-# builds), the scoreboard depths from 24 to 32 (nine more) and the bench of
+# The fetch, stream, notification, port-rule and one-line fault negatives
+# (fourteen bench builds), the scoreboard depths from 24 to 32 (nine more) and the bench of
 # level ame_1ghz are left to make signoff, since with them CI would run past
 # its time limit.
 ci:
@@ -432,6 +432,7 @@ signoff:
 	  run stream-negative   $$checks stream-negative || status=1; \
 	  run ntf-negative      $$checks notification-negative || status=1; \
 	  run port-negative     $$checks port-negative || status=1; \
+	  run mutant-negative   $$checks mutant-negative || status=1; \
 	  run bench-depths      $$checks bench-depths || status=1; \
 	  exit $$status ) & check_lane=$$!; \
 	status=0; \

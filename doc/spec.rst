@@ -711,7 +711,8 @@ Run                        Sign-off     Content
 ``test=hazard``            own, extra   same-word hazards around a stalled request port
 ``test=reply``             own, extra   reply back-pressure, credits and reply age
 ``test=slots``             own, extra   receive gaps, slot reuse, table writes in a hold,
-                                        commits while an output holds the engine
+                                        commits while an output holds the engine, every
+                                        slot held by the host with single releases
 ``test=errors``            own          error cases, host misuse, stray responses (also on
                                         a read not yet taken by the cache), registers
 ``test=core_reset``        own          core resets with a commit pending, in mid-traffic
@@ -868,6 +869,9 @@ Target                                Bad input                           Failin
                                                                           ``test=slots``
 ``make port-negative``                host read judged at the head of     ``host argument response error 0,
                                       its places (``port_faults.py``)     expected 1`` in ``test=counterexamples``
+``make mutant-negative``              free-slot search takes the lowest   ``notification names slot 0, which the
+                                      group with no free slot             host still owns`` in ``test=slots``
+                                      (``mutant_faults.py``)
 ``make check-abstract-fails``         ``rx_tdata[0]`` moved one M6        ``FAIL pin rx_tdata[0]: port 1 lost M6
                                       pitch (``move_pin.py``)             RECT 0 71.296 0.069 71.328; port 1
                                                                           gained M6 RECT 0 71.36 0.069 71.392``
@@ -890,8 +894,9 @@ and ``make notification-negative`` runs its copies of the testbench at
 1.0 ns, where the traffic alone leaves no notification held. Both run in
 ``make signoff``. ``make port-negative`` runs the run that holds each
 port-rule test on its copy of the RTL with that repair undone, with the
-binds, and builds the bench four times; it runs in ``make signoff``, as does
-``make bench-depths``, which runs ``test=core_reset``, ``test=errors``,
+binds, and builds the bench four times. ``make mutant-negative`` runs each
+one-line fault's run on its copy of the RTL in the same way, once for each
+fault. Both run in ``make signoff``, as does ``make bench-depths``, which runs ``test=core_reset``, ``test=errors``,
 ``test=slots`` and ``test=counterexamples`` at every scoreboard depth from 24
 to 32 and at 1.176 and 1.0 ns.
 
