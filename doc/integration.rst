@@ -13,6 +13,9 @@ layout serves two speed grades, 850 MHz (``clk``, 1.176 ns) and 1 GHz
 commit 28cca7f, with a sign-off level for each grade, ``ame`` at 850 MHz
 and ``ame_1ghz`` at 1 GHz. Its record run, run 34, gave SIGNOFF PASS at
 both levels, and its release run, run 35, gave SIGNOFF PASS at both
+levels under the release bars. Release 2.3.1, commit 788f945, adds a
+testbench test and changes nothing that the chip sees: its release run,
+run 36, built the same layout and views and gave SIGNOFF PASS at both
 levels under the release bars.
 Release 2.3 repairs four port rules of the interface specification that
 release 2.2 broke (register acknowledge across a core reset, stray cache
@@ -24,7 +27,7 @@ views and hand-off SDCs are new, and so are the scan chain description
 (270 more flip-flops) and the spare cell list. Figures below come from run
 34 where they depend on the layout, and from run 19 (release 2.0) where the
 section says so. The release notes (*Redwing-AME dispatch engine: release
-notes*, section 2) set them beside release 2.2's.
+notes*, section 4) set them beside release 2.2's.
 
 For the chip release 2.0 has the pins, the outline and the function of
 release 1.3. Every pin keeps its place, layer and shape, and ``make

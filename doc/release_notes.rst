@@ -2,7 +2,61 @@
 Redwing-AME dispatch engine: release notes
 ==========================================================
 
-1. Release 2.3
+1. Release 2.3.1
+================
+
+Release 2.3.1 of ``ame`` adds one directed test to the testbench and the
+own check that shows it failing. Its RTL, constraints, layout and views are
+release 2.3's: the release run below built the same final DEF, and ``make
+check-manifest`` found every view of release 2.3's manifest equal to the
+rebuilt one. ``ID`` still reads 0x414D_4501, and for the chip nothing
+changes.
+
+No run of release 2.3's bench held more than a few argument slots at once,
+so the free-slot search was never used past its lowest group of sixteen
+slots. A one-line fault that inverts the search's group test passed every
+run. ``test=slots`` now ends with the host holding all 256 slots:
+``rx_tready`` must stay low for a 257th header, 21 single releases that
+visit every group at its first, middle or last slot must each be followed by
+a notification that names the one slot left free, two releases in different
+groups must be named as a set, and every slot is then read back and
+released (*Redwing-AME dispatch engine: specification*, section 10.1;
+interface, sections 3.3, 4.1 and 4.5). ``make mutant-negative`` plants the
+fault in a copy of the RTL and requires ``test=slots`` to fail on
+``notification names slot 0, which the host still owns``; it runs in
+``make signoff``.
+
+Release 2.3.1 is commit 788f945. Its release run, run 36, ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build folder in a clean clone of
+that commit, built the final DEF whose SHA-256 begins 59451ffbe548f340,
+release 2.3's, and gave SIGNOFF PASS at level ``ame`` and at level
+``ame_1ghz`` under the release bars, with 30 checks passed at each (record
+20 of 20 against run 34) and nothing pending. At both levels the own bench
+caught 30 of 30 drawn mutants and 20 of 20 in control logic, and covered
+591 of 591 lines and 242 of 242 branches. Every own check passed, ``make
+mutant-negative``, ``make port-negative`` and ``make bench-depths`` among
+them. CI (``.ci/run`` in a clean clone of commit 788f945, with an empty HOME)
+passed every step in 1,138 s. The sign-off lines are in runs/signoff/run36_summary.txt.
+The figures of release 2.3 (section 4) stand, since run 36 built the same
+layout.
+
+2. Closed and open in release 2.3.1
+===================================
+
+Closed: the free-slot search's group test, which no run could fail.
+
+Open, as in release 2.3 (section 6). New in release 2.3.1:
+
+* Interface section 4.1 gives no time within which a released slot serves
+  a header that waits for one; the test allows 200 cycles.
+* "rx_tready stays low while none is left" (interface, section 4.1) does
+  not say that the argument beats of the message that took the last slot
+  are still taken. They are: all 256 messages of the fill are notified. The
+  test offers its 257th header only after every earlier beat was taken.
+* The quiet check at the end of a run does not require the host to own no
+  slot; the new test checks that itself after its read-back.
+
+3. Release 2.3
 ==============
 
 Release 2.3 of ``ame`` repairs four rules of the interface specification
@@ -29,7 +83,7 @@ CI (``.ci/run`` in a clean clone of commit 28cca7f, with an empty HOME)
 passed every step in 1,143 s. The sign-off lines
 are in runs/signoff/run34_summary.txt and runs/signoff/run35_summary.txt.
 
-2. Figures of release 2.3
+4. Figures of release 2.3
 =========================
 
 The figures of release 2.3 that differ from release 2.2's are listed below,
@@ -47,7 +101,7 @@ Registers (synthesized)         none                      16,411             16,
 Coupled timing, switching       met, slews in limits      +10.5 ps, 94.5 ps  +10.5 ps, 94.5 ps  +13.2, 94.8
 ==============================  ========================  =================  =================  ==========
 
-3. Changes in release 2.3
+5. Changes in release 2.3
 =========================
 
 * ``reg_ack``: the core's acknowledge falls only once the register request
@@ -77,12 +131,12 @@ Coupled timing, switching       met, slews in limits      +10.5 ps, 94.5 ps  +10
   four runs with the directed tests at every scoreboard depth from 24 to 32,
   at 1.176 and 1.0 ns).
 
-4. Closed and open in release 2.3
+6. Closed and open in release 2.3
 =================================
 
 Closed: the four port faults above.
 
-Open, as in release 2.2 (section 8): the placed cells other than the spares
+Open, as in release 2.2 (section 10): the placed cells other than the spares
 exceed release 1.1's target of 55,000 (55,954 in run 34, missed); the
 tree builder's leaf size is set; the ~1 ps hold spread between the router's,
 OpenROAD's and sign-off's extraction; the equivalence target proves the
@@ -100,7 +154,7 @@ New in release 2.3:
 * Setup at 1 GHz is +13.4 ps against release 2.2's +40.3 ps, on the class
   from ``host_ntf_ready`` into the owned bits.
 
-5. Release 2.2
+7. Release 2.2
 ==============
 
 Release 2.2 of ``ame`` respins the base layers of the 1 GHz layout with
@@ -125,7 +179,7 @@ passed, and all 19 views of the manifest rebuilt to their hashes in both
 runs. The sign-off lines are in runs/signoff/run28_summary.txt and
 runs/signoff/run29_summary.txt.
 
-6. Figures of release 2.2
+8. Figures of release 2.2
 =========================
 
 The figures of release 2.2 that differ from release 2.1's are listed below,
@@ -146,7 +200,7 @@ Reach of the spare groups       25 um                     23.44 um           23.
 Coupled timing, switching       met, slews in limits      +13.2 ps, 94.8 ps  +13.2 ps, 94.8 ps  +11.6, 94.9
 ==============================  ========================  =================  =================  ==========
 
-7. Changes in release 2.2
+9. Changes in release 2.2
 =========================
 
 * 63 spare cell groups of 20 cells, each with two scan flip-flops, NAND,
@@ -175,8 +229,8 @@ Coupled timing, switching       met, slews in limits      +13.2 ps, 94.8 ps  +13
   placed and final databases with ten bad copies, and the revision netlist
   check on the synthesized, placed and final netlists with six bad copies.
 
-8. Closed and open in release 2.2
-=================================
+10. Closed and open in release 2.2
+==================================
 
 Closed: the dated GDS and SPEF files of release 2.1; every manifest hash
 now rebuilds exactly (runs 28 and 29).
@@ -187,7 +241,7 @@ Missed: the placed cells other than the spares (56,005) exceed release
 cells ahead of output port buffers, against fewer repair buffers (*Runs 24
 to 29*, sections 3 to 5).
 
-Open, as in release 2.1 (section 11):
+Open, as in release 2.1 (section 13):
 
 * The router's extraction, OpenROAD's and sign-off's read hold at FF about
   1 ps apart on one layout, and the cause was not isolated. The hold margin
@@ -209,8 +263,8 @@ New in release 2.2:
   for them is part of the hand-off, and no metal-only change was made on
   the layout to show that the spares route (that is the next release).
 
-9. Release 2.1
-==============
+11. Release 2.1
+===============
 
 Release 2.1 of ``ame`` signs off the 1 GHz grade. It is release 2.0's
 layout, RTL, constraints and hand-off views with a corrected testbench. One
@@ -235,7 +289,7 @@ lines and branches. Every own check passed, the stream and notification
 negatives included. Its sign-off lines are in
 runs/signoff/run23_summary.txt.
 
-The figures of release 2.1 are release 2.0's (section 13), from run 22,
+The figures of release 2.1 are release 2.0's (section 15), from run 22,
 except the rows below, which release 2.0 could not give.
 
 ==============================  ========================  =================  =================  ==========
@@ -246,7 +300,7 @@ Mutants, own bench              bars of the command       100%               100
 Atomics, 24 entries             one every 2.7 cycles      2.664              2.664              22
 ==============================  ========================  =================  =================  ==========
 
-10. Changes in release 2.1
+12. Changes in release 2.1
 ==========================
 
 * ``test=errors`` feeds each of its two full receive streams until the
@@ -270,7 +324,7 @@ Atomics, 24 entries             one every 2.7 cycles      2.664              2.6
   1.176 and 1.0 ns (specification, section 10.4).
 * tb/pending is taken out.
 
-11. Closed and open in release 2.1
+13. Closed and open in release 2.1
 ==================================
 
 Closed: level ``ame_1ghz``'s ``test=errors``, with the runs that stopped on
@@ -279,7 +333,7 @@ it (gatesim, coverage, mutants), and the mutant of row F6 at 1.0 ns.
 Missed: the placed cells (55,195) exceed release 1.1's own target of
 55,000 by 195.
 
-Open, as in release 2.0 (section 15):
+Open, as in release 2.0 (section 17):
 
 * The router's extraction, OpenROAD's and sign-off's read hold at FF about
   1 ps apart on one layout, and the cause was not isolated. The hold
@@ -304,7 +358,7 @@ New in release 2.1:
   read. ``test=core_reset`` avoids the case. Run 21 lists this and the
   other weaknesses that its search found (section 8 of that record).
 
-12. Release 2.0
+14. Release 2.0
 ===============
 
 Release 2.0 of ``ame`` is the 1 GHz grade. One layout, built at 1 GHz,
@@ -328,12 +382,12 @@ folder in a clean clone of that commit, built the same final DEF as run 19
 under the release bars with 30 checks passed (record 20 of 20). At level
 ``ame_1ghz`` it gave SIGNOFF FAIL with 26 passed (record 20 of 20, goals 7
 of 7), failing bench, coverage, mutants and gatesim on ``test=errors``
-alone, since the release bars do not accept tb/pending's rows (section 15).
+alone, since the release bars do not accept tb/pending's rows (section 17).
 Every own check passed (runs/signoff/run20_summary.txt). The builds that
 decided the layout's fixes are run 18 (*Run 18: closing the 1 GHz layout*).
 
 Only SIGNOFF PASS counts as signed off. While ``test=errors`` fails at
-level ``ame_1ghz`` (section 15), that level's verdict can be SIGNOFF OPEN at
+level ``ame_1ghz`` (section 17), that level's verdict can be SIGNOFF OPEN at
 best, so the 1 GHz grade of release 2.0 is not signed off, and the aim of
 SIGNOFF PASS at both levels with nothing pending is not met.
 
@@ -346,7 +400,7 @@ lock and fails at both levels (*Redwing-AME dispatch engine: design review*,
 row F2). Its views stay in release/1.3/, beside release 1.2's in
 release/1.2/.
 
-13. Figures of release 2.0
+15. Figures of release 2.0
 ==========================
 
 The figures of both levels of release 2.0 (run 19) are listed below against
@@ -367,7 +421,7 @@ Host handlers, two beats        one every 2 cycles        2.000           2.000 
 Atomics, latency 62             one every 2 cycles        2.000           2.000              2.000
 Fetches, latency 62             one every 2 cycles        2.000           2.000              2.000
 Dispatch latency                at most 6 cycles          4 (1.2)         4                  4
-Mutants, own bench              bars of the command       100%            100%               stops (section 15)
+Mutants, own bench              bars of the command       100%            100%               stops (section 17)
 Placed cells                    at most 55,000            54,686 (1.2)    55,195 (missed)    55,195 (missed)
 Hold cells                      at most 3,500             1,896 (1.2)     2,191              2,191
 SLVT share                      at most 25%               5.3% (1.2)      9.5%               9.5%
@@ -377,9 +431,9 @@ Die area                        at most 31,887 um2        31,886 um2      31,886
 The placed cells and hold cells stand against release 1.1's own targets,
 which were set at 850 MHz. The placed cells miss theirs by 195 (0.4%): the
 1 GHz repair and the SLVT gate cells added buffers and resized cells, and
-the target was kept and is listed as missed (section 15).
+the target was kept and is listed as missed (section 17).
 
-14. Changes in release 2.0
+16. Changes in release 2.0
 ==========================
 
 * The 1 GHz grade is built on one layout. Each mode's constraints take the
@@ -418,7 +472,7 @@ the target was kept and is listed as missed (section 15).
   (*Redwing-AME dispatch engine: integration notes*, section 8). Release
   1.3's views moved to release/1.3/.
 
-15. Closed and open in release 2.0
+17. Closed and open in release 2.0
 ==================================
 
 Review rows F1 to F4 (design review) are answered by the changes above.
@@ -451,9 +505,9 @@ The items below were left unchecked in run 18 and stay open.
 * The equivalence tool's target proves the placed netlist only, and
   sign-off's equiv and rtl checks judge the final netlist.
 
-The limits of release 1.2 (section 23) still hold.
+The limits of release 1.2 (section 25) still hold.
 
-16. Release 1.3
+18. Release 1.3
 ===============
 
 Release 1.3 of ``ame`` is ECO 1: atomic operation 14, reserved until release
@@ -472,7 +526,7 @@ the rebuilt ones), and every own check passed on both layouts
 (runs/run13_eco1.rst, runs/signoff/run15_summary.txt). Run 14 wrote the
 record, on the build of run 13 (runs/run13_eco1.rst).
 
-17. Figures of release 1.3
+19. Figures of release 1.3
 ==========================
 
 The figures of level ``ame_eco1`` (run 14, repeated by run 15) are listed
@@ -493,7 +547,7 @@ Atomics, latency 62, 32 entries  one every 2 cycles      2.000        2.000
 Mutants, own bench               bars of the command     100%         100%
 ===============================  ======================  ===========  ===========
 
-18. Changes in release 1.3
+20. Changes in release 1.3
 ==========================
 
 * Operation 14 is a fetch: window check, scoreboard entry and tag, the word
@@ -510,7 +564,7 @@ Mutants, own bench               bars of the command     100%         100%
 * The testbench gains ``test=fetch`` and two port checks in every run (no
   write for a fetch, no access to a fetch's word before its response).
 
-19. Closed and open in release 1.3
+21. Closed and open in release 1.3
 ==================================
 
 Review rows E1 to E5 are closed by the tests and runs that they name, and E6
@@ -523,9 +577,9 @@ does on release 1.2's final netlist (runs/run13_eco1.rst, section 5), so
 sign-off's equiv and rtl checks stand alone for it; the hold margin inside
 the block, +4.2 ps at FF, leaves little for a chip's flat timing, which can
 read it a few picoseconds worse (integration notes, section 9). The limits of
-release 1.2 (section 23) still hold.
+release 1.2 (section 25) still hold.
 
-20. Release 1.2
+22. Release 1.2
 ===============
 
 Release 1.2 of ``ame`` is signed off with each SRAM taken at 3 mW or more in
@@ -543,7 +597,7 @@ and gave SIGNOFF PASS under the release bars with 30 checks passed, its
 figures within run 11's record and the nine committed views equal to the
 rebuilt ones, and every own check passed (runs/signoff/run12_summary.txt).
 
-21. Figures of release 1.2
+23. Figures of release 1.2
 ==========================
 
 The figures of release 1.2 (run 11) are listed below against release 1.1.
@@ -572,7 +626,7 @@ Dispatch latency                 at most 6 cycles        4 cycles      4 cycles
 Release 1.1's goal of 25.0 mW held 0.6 mW a macro; the same budget is
 48.0 mW on the new figure (25.0 - 6.0 + 29.0).
 
-22. Changes in release 1.2
+24. Changes in release 1.2
 ==========================
 
 * The power goal is 48.0 mW on sign-off's figure, and the project's own SRAM
@@ -595,7 +649,7 @@ description and the constraints' budgets are unchanged. The Liberty views and
 the reference arrivals in the hand-off SDCs' headers changed with a few
 clock nets (integration notes, section 8).
 
-23. Closed and open in release 1.2
+25. Closed and open in release 1.2
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing
@@ -607,7 +661,7 @@ layout; paths, power and drop through the fake RAMs are estimates; LVS traces
 metal to the cells' pins; the coupled timing check uses a fixed Miller factor
 and no noise analysis.
 
-24. Release 1.1
+26. Release 1.1
 ===============
 
 Release 1.1 of ``ame`` takes back the cells and power that release 1.0 spent
@@ -619,7 +673,7 @@ build folder. Run 10 did so and gave SIGNOFF PASS under the release bars with
 committed views equal to the rebuilt ones, and every own check passed
 (runs/signoff/run10_summary.txt, runs/run08_release.rst).
 
-25. Figures of release 1.1
+27. Figures of release 1.1
 ==========================
 
 The figures of release 1.1 (run 10) are listed below against release 1.0.
@@ -643,7 +697,7 @@ Atomics, latency 62, 32 entries  one every 2 cycles    2.000        2.000
 Dispatch latency                 at most 6 cycles      4 cycles     4 cycles
 ===============================  ====================  ===========  ===========
 
-26. Changes in release 1.1
+28. Changes in release 1.1
 ==========================
 
 * Every SRAM macro's clock is gated by its chip enable. The macros are idle
@@ -662,7 +716,7 @@ The interface, the pins, the outline, the abstract and the constraints'
 budgets are unchanged. The reference arrivals in the hand-off SDCs' headers
 changed with the tree (integration notes, section 8).
 
-27. Closed and open in release 1.1
+29. Closed and open in release 1.1
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing
@@ -671,10 +725,10 @@ each gated SRAM at its Liberty power plus the locked 0.6 mW, below the 3 mW
 that the requirements set, and the locked limit can't be changed here. The
 project's ``make ir-sram`` took each SRAM at 3 mW in its place, until
 release 1.2 closed the item. The known
-limits of release 1.0 (section 31) still hold; the hold slack at FF is now
+limits of release 1.0 (section 33) still hold; the hold slack at FF is now
 +4.3 ps, the clock uncertainty and derates of the grade unchanged.
 
-28. Release 1.0
+30. Release 1.0
 ===============
 
 Release 1.0 of ``ame`` is the flat ASAP7 block of 218.7 x 145.8 um at
@@ -688,7 +742,7 @@ rebuilt ones, and every own check passed (runs/signoff/run06_summary.txt).
 Its views were in release/ and build/handoff/ and
 are described in the integration notes.
 
-29. Figures of release 1.0
+31. Figures of release 1.0
 ==========================
 
 The figures of the release are listed below. They come from run 5, whose
@@ -715,7 +769,7 @@ Line and branch coverage         bars of the command   100% / 100%
 Mutants, own bench               bars of the command   96.7% / 100%
 ===============================  ====================  ======================
 
-30. Changes of release 1.0 since run 4
+32. Changes of release 1.0 since run 4
 ======================================
 
 * A register-port reset no longer lets the next access take the
@@ -728,7 +782,7 @@ Mutants, own bench               bars of the command   96.7% / 100%
 * The committed views are proved equal to a fresh build by sign-off.
 * Clock-gate checkers and hazard covers are bound into the testbench.
 
-31. Closed and open at release 1.0
+33. Closed and open at release 1.0
 ==================================
 
 Every check of the sign-off command and every own check passes, and nothing

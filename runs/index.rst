@@ -378,6 +378,16 @@ did not record them. Overflow counts edges short of tracks.
      - 0 in 66/330 windows (each level)
      - 10,523
      - runs/signoff/run35_summary.txt
+   * - 36
+     - release 2.3.1 (commit 788f945), release run, both levels
+     - sign-off under the release bars: ame PASS, ame_1ghz PASS, nothing pending; same final DEF as run 34
+     - +99.4 (ame), +13.4 (ame_1ghz)
+     - 0
+     - +5.2
+     - 0
+     - 0 in 66/330 windows (each level)
+     - 10,523
+     - runs/signoff/run36_summary.txt
 
 The M7 jog on a clock trunk in the first build of release 1.1 (commit 57d0882)
 and the route stage rerun on a copy of its clock tree are recorded in
